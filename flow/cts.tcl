@@ -1,29 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(OUT)
-set_thread_count $::env(THREADS)
-
-# slow and fast corners
-# common.tcl reads one corner, and OpenROAD takes no second corner once a
-# library or a wire estimate is loaded, so the views and the estimate are
-# read here for both. The macros have one view, read into both corners.
-define_corners slow fast
 read_db $out/placed.odb
-suppress_message STA 1212
-set slow_libs [lsort [glob $::env(LIB_DIR)/*.lib]]
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat [lsort [glob $::env(FAST_LIB_DIR)/*.lib]] [lsearch -all -inline $slow_libs */fake*]] {
-    read_liberty -corner fast $lib
-}
-
-# parasitics estimate
-# Clock wires are estimated on M5, since the platform's clock estimate (51
-# ohm/um) is about three times what M5 gives.
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_wire_rc -clock -layer M5
+source [file dirname [info script]]/corners.tcl
 read_sdc $::env(SDC)
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_SL}
@@ -122,6 +100,186 @@ foreach inst [$block getInsts] {
     }
 }
 
+# gates below gates
+# A register behind a unit's root gate and a synthesized gate gets its clock
+# through two gates and their trees, and the tree builder delays every other
+# register to match. The lower gate is moved onto the upper gate's clock
+# with the AND of both enables, which gates the same cycles, so that no
+# register sits behind more than one gate.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set merged 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    while 1 {
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set upper [$driver getInst]
+        set name [$inst getName]_enable$merged
+        set and_gate [odb::dbInst_create $block $and_master $name]
+        set enable_net [odb::dbNet_create $block $name]
+        [$and_gate findITerm A] connect [[$upper findITerm ENA] getNet]
+        [$and_gate findITerm B] connect [[$inst findITerm ENA] getNet]
+        [$and_gate findITerm Y] connect $enable_net
+        [$inst findITerm ENA] disconnect
+        [$inst findITerm ENA] connect $enable_net
+        set clock_net [[$upper findITerm CLK] getNet]
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $clock_net
+        lassign [$inst getLocation] x y
+        $and_gate setLocation $x $y
+        $and_gate setPlacementStatus PLACED
+        incr merged
+    }
+}
+puts "cts: $merged gates moved onto their upper gate's clock"
+
+# clock gates split by location
+# A gate's registers can spread over a whole lane band, and its own
+# tree would cross the block once more below the gate. Each gate is split
+# into clones (same clock, enable and test enable), one for each group of
+# nearby sinks, and placed at the group's centre. A group holds at most 40
+# sinks within 15 um of its centre.
+proc sink_groups {points} {
+    set count [llength $points]
+    set groups [expr {max(1, ($count + 39) / 40)}]
+    while 1 {
+        set ordered [lsort -real -index 1 [lsort -real -index 0 $points]]
+        set centres {}
+        for {set group 0} {$group < $groups} {incr group} {
+            lappend centres [lrange [lindex $ordered [expr {$group * $count / $groups}]] 0 1]
+        }
+        for {set pass 0} {$pass < 20} {incr pass} {
+            set members [lrepeat $groups {}]
+            foreach point $points {
+                lassign $point x y
+                set best 0
+                set best_distance inf
+                set group 0
+                foreach centre $centres {
+                    lassign $centre cx cy
+                    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                    if {$distance < $best_distance} {
+                        set best $group
+                        set best_distance $distance
+                    }
+                    incr group
+                }
+                lset members $best [concat [lindex $members $best] [list $point]]
+            }
+            set centres {}
+            set kept {}
+            foreach group_points $members {
+                if {![llength $group_points]} {
+                    continue
+                }
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach point $group_points {
+                    set sum_x [expr {$sum_x + [lindex $point 0]}]
+                    set sum_y [expr {$sum_y + [lindex $point 1]}]
+                }
+                set size [llength $group_points]
+                lappend centres [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+                lappend kept $group_points
+            }
+            set members $kept
+        }
+        set radius 0.0
+        set largest 0
+        foreach centre $centres group_points $members {
+            lassign $centre cx cy
+            foreach point $group_points {
+                set radius [expr {max($radius, abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy))}]
+            }
+            set largest [expr {max($largest, [llength $group_points])}]
+        }
+        if {($radius <= 15000 && $largest <= 40) || $groups * 4 >= $count} {
+            return [list $centres $members]
+        }
+        incr groups
+    }
+}
+
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $gate} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc split_gate {gate} {
+    set block [ord::get_db_block]
+    set family [[$gate findITerm GCLK] getNet]
+    dict lappend ::clone_nets [$family getName] $family
+    set points {}
+    foreach iterm [gate_sinks $gate] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
+    }
+    if {![llength $points]} {
+        # a gate that clocks only macros goes beside them
+        if {[dict exists $::macro_points [$family getName]]} {
+            lassign [lindex [dict get $::macro_points [$family getName]] 0] x y
+            $gate setLocation [expr {int($x)}] [expr {int($y)}]
+            $gate setPlacementStatus PLACED
+        }
+        return 0
+    }
+    lassign [sink_groups $points] centres members
+    set index 0
+    foreach centre $centres group_points $members {
+        lassign $centre cx cy
+        if {$index == 0} {
+            set clone $gate
+        } else {
+            set name [$gate getName]_clone$index
+            set clone [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach pin {CLK ENA SE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            dict lappend ::clone_nets [$family getName] $net
+            foreach point $group_points {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        $clone setLocation [expr {int($cx)}] [expr {int($cy)}]
+        $clone setPlacementStatus PLACED
+        incr index
+    }
+    return [expr {$index - 1}]
+}
+
+set macro_points {}
+foreach macro_clock $macro_clocks {
+    lassign $macro_clock iterm net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    dict lappend macro_points [$net getName] [list $pin_x $pin_y]
+}
+set clone_nets {}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set clones 0
+foreach gate $gates {
+    incr clones [split_gate $gate]
+}
+puts [format "cts: %d gates, %d clones added" [llength $gates] $clones]
+
 # clock tree
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
@@ -138,17 +296,30 @@ proc leaf_drivers {net} {
     set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending current]
+        set driver [$current getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set feed $current
+        } else {
+            set feed ""
+        }
         foreach iterm [$current getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[$iterm isOutputSignal] || ![string match BUF* $master]} {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[string match SDF* $master] && $feed ne ""} {
+                lappend drivers [list [$driver getInst] $feed]
+                set feed ""
+            }
+            if {![string match BUF* $master]} {
                 continue
             }
             set output [[$inst findITerm Y] getNet]
             lappend pending $output
             foreach load [$output getITerms] {
                 if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
-                    lappend drivers $inst
+                    lappend drivers [list $inst $current]
                     break
                 }
             }
@@ -163,14 +334,26 @@ set macro_buffers {}
 foreach macro_clock $macro_clocks {
     lassign $macro_clock iterm net
     lassign [$iterm getAvgXY] found pin_x pin_y
+    set family [list $net]
+    if {[dict exists $clone_nets [$net getName]]} {
+        set family [dict get $clone_nets [$net getName]]
+    }
     set nearest ""
-    foreach driver [leaf_drivers $net] {
-        set location [$driver getLocation]
-        set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $driver
-            set nearest_distance $distance
+    foreach family_net $family {
+        foreach candidate [leaf_drivers $family_net] {
+            lassign $candidate driver feed
+            set location [$driver getLocation]
+            set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $driver
+                set nearest_feed $feed
+                set nearest_distance $distance
+            }
         }
+    }
+    if {$nearest eq ""} {
+        set nearest [[$net getFirstOutput] getInst]
+        set nearest_feed $net
     }
     set macro [$iterm getInst]
     set key [list [$macro getName] [$nearest getName]]
@@ -179,7 +362,7 @@ foreach macro_clock $macro_clocks {
         set buffer [odb::dbInst_create $block $clock_buffer $name]
         set buffer_net [odb::dbNet_create $block ${name}_net]
         $buffer_net setSigType CLOCK
-        [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+        [$buffer findITerm A] connect $nearest_feed
         [$buffer findITerm Y] connect $buffer_net
         set macro_box [$macro getBBox]
         set side [expr {2 * $pin_x > [$macro_box xMin] + [$macro_box xMax] ? 1500 : -1500}]
@@ -190,6 +373,23 @@ foreach macro_clock $macro_clocks {
     }
     $iterm connect [dict get $macro_buffers $key]
 }
+
+# gates left without loads once their lower gates moved
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+    }
+}
+puts "cts: $removed gates without loads removed"
 
 # clock port buffers
 # The port's driver would otherwise drive the wire to the tree's root in the

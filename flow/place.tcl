@@ -18,6 +18,14 @@ global_placement {*}$placement_options
 
 source [file dirname [info script]]/scan_stitch.tcl
 
+# one tie cell for each constant pin, beside the pin
+# Synthesis leaves one tie cell for each constant, and one in the basis
+# multiplier drives 317 pins.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
