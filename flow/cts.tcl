@@ -100,6 +100,18 @@ foreach inst [$block getInsts] {
     }
 }
 
+# clock cells
+# The tree and its gates are SLVT, which took about 60 ps off the insertion
+# delay at SS against LVT buffers and RVT gates (runs/2026-12-25-cts-gates.rst).
+set clock_buffer_cell BUFx12_ASAP7_75t_SL
+set strong_buffer_cell BUFx24_ASAP7_75t_SL
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+
 # gates below gates
 # A register behind a unit's root gate and a synthesized gate gets its clock
 # through two gates and their trees, and the tree builder delays every other
@@ -281,10 +293,14 @@ foreach gate $gates {
 puts [format "cts: %d gates, %d clones added" [llength $gates] $clones]
 
 # clock tree
+# The tree builder puts the gates on a tree of their own and clusters them in
+# fours by default, which made that tree six buffers deep, so they are
+# clustered by 16 within 30 um.
+unset_dont_use [list $clock_buffer_cell $strong_buffer_cell]
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-    -dont_use_dummy_load
+clock_tree_synthesis -root_buf $clock_buffer_cell -buf_list $clock_buffer_cell \
+    -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 30 \
+    -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # macros onto the register tree
 # Each macro clock pin goes below its own gate, on a buffer of its own beside
@@ -329,7 +345,7 @@ proc leaf_drivers {net} {
 }
 
 set db [ord::get_db]
-set clock_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+set clock_buffer [$db findMaster $clock_buffer_cell]
 set macro_buffers {}
 foreach macro_clock $macro_clocks {
     lassign $macro_clock iterm net
@@ -404,7 +420,7 @@ foreach clock {clk aclk} {
         $iterm disconnect
         $iterm connect $tree_net
     }
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] ${clock}_port_buffer]
+    set buffer [odb::dbInst_create $block [$db findMaster $strong_buffer_cell] ${clock}_port_buffer]
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $tree_net
     set port_box [$port getBBox]
@@ -418,7 +434,7 @@ foreach clock {clk aclk} {
 # A few leaf clusters gather registers scattered over 60 to 100 um, whose
 # clock-pin slew then breaks the specification's limit, so the buffers of
 # such spread nets are upsized.
-set strong_buffer [$db findMaster BUFx24_ASAP7_75t_L]
+set strong_buffer [$db findMaster $strong_buffer_cell]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne [$clock_buffer getName]} {
         continue
@@ -442,26 +458,38 @@ estimate_parasitics -placement
 # aclk delayed to clk
 # The clk domain reads the register file on aclk directly, so the two trees
 # must end together. The aclk tree is far shallower, so a chain of buffers
-# ahead of its port buffer brings its mean arrival to that of clk, at about
-# 24 ps a stage in the slow corner.
-set offset [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
-set stages [expr {int(round($offset / 24.0))}]
+# ahead of its port buffer brings its mean arrival to that of clk. A stage
+# adds about 18 ps at SS, and the chain is measured and extended until the
+# means are within half a stage.
 set port_buffer [$block findInst aclk_port_buffer]
 set chain_net [[$block findBTerm aclk] getNet]
 [$port_buffer findITerm A] disconnect
 lassign [$port_buffer getLocation] chain_x chain_y
-for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $clock_buffer aclk_delay_$stage]
-    [$buffer findITerm A] connect $chain_net
-    set chain_net [odb::dbNet_create $block aclk_delay_${stage}_net]
-    $chain_net setSigType CLOCK
-    [$buffer findITerm Y] connect $chain_net
-    $buffer setLocation $chain_x $chain_y
-    $buffer setPlacementStatus PLACED
+set stages 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    [$port_buffer findITerm A] connect $chain_net
+    estimate_parasitics -placement
+    set offset [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
+    puts [format "cts: aclk %.1f ps ahead of clk with %d delay buffers" $offset $stages]
+    set more [expr {int(round($offset / 18.0))}]
+    if {$more <= 0} {
+        break
+    }
+    [$port_buffer findITerm A] disconnect
+    for {set stage $stages} {$stage < $stages + $more} {incr stage} {
+        set buffer [odb::dbInst_create $block $clock_buffer aclk_delay_$stage]
+        [$buffer findITerm A] connect $chain_net
+        set chain_net [odb::dbNet_create $block aclk_delay_${stage}_net]
+        $chain_net setSigType CLOCK
+        [$buffer findITerm Y] connect $chain_net
+        $buffer setLocation $chain_x $chain_y
+        $buffer setPlacementStatus PLACED
+    }
+    incr stages $more
 }
-[$port_buffer findITerm A] connect $chain_net
-puts [format "cts: aclk delayed by %d buffers for %.1f ps" $stages $offset]
-estimate_parasitics -placement
+if {[[$port_buffer findITerm A] getNet] eq "NULL"} {
+    [$port_buffer findITerm A] connect $chain_net
+}
 report_tree built
 
 # electrical repair

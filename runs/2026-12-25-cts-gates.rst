@@ -44,11 +44,52 @@ clock gates                 118                        535
 instances                   129,954                    131,787
 ==========================  =========================  =========================
 
-Skew now meets 80 ps and ``aclk`` meets 420 ps at every corner, but ``clk``
-still misses 350 ps at SS by its maximum (419.4 ps) and its mean
-(373.8 ps); it meets the limit at FF. The tree builder still clusters the
-532 gates on ``clk`` in groups of four on an H-tree six buffers deep
-("Path depth 6 - 6", average sink wire 226 um), so the gated branches remain
-the longest and the register tree is padded to match (three ``delaybuf``
-stages at its root). TT slew was not measured in this run; the worst
-clock-pin slew at SS was 49.8 ps.
+Skew now met 80 ps and ``aclk`` met 420 ps at every corner, but ``clk``
+still missed 350 ps at SS by its maximum (419.4 ps) and its mean
+(373.8 ps). The tree builder clustered the 532 gates on ``clk`` in groups of
+four on an H-tree six buffers deep ("Path depth 6 - 6", average sink wire
+226 um), so the gated branches remained the longest and the register tree
+was padded to match (three ``delaybuf`` stages at its root).
+
+Clock cells and gate clustering
+-------------------------------
+
+Two variants were built to the tree alone (no repair) on 2 threads each,
+from the same placement:
+
+- A: gates clustered by 16 within 30 um (``-macro_clustering_size``,
+  ``-macro_clustering_max_diameter``). The gate tree became 4 to 5 deep.
+- B: as A, with the tree's buffers in SLVT (BUFx12 and BUFx24) and every gate
+  and clone an SLVT ICGx2.
+
+=========================  =========================  =========================
+figure at SS (tree built)  A                          B
+=========================  =========================  =========================
+clk min/mean/max           331.2 / 361.9 / 406.9 ps   279.1 / 299.1 / 339.4 ps
+clk skew                   75.7 ps                    60.3 ps
+aclk min/mean/max          334.1 / 340.6 / 344.7 ps   259.7 / 272.6 / 278.1 ps
+=========================  =========================  =========================
+
+B went into ``flow/cts.tcl``. The chain that delays ``aclk`` now measures the
+two trees and extends itself until their means agree (7 stages, 3.3 ps
+apart), since an SLVT stage adds about 18 ps and not 24. After repair
+(``make cts`` on 8 threads):
+
+==========================  =========================
+figure                      SLVT tree, repaired
+==========================  =========================
+clk at SS, min/mean/max     276.9 / 297.7 / 336.4 ps
+clk skew at SS              59.5 ps
+clk at FF, min/mean/max     186.0 / 199.5 / 227.6 ps
+aclk at SS, min/mean/max    280.8 / 293.9 / 299.4 ps
+worst clock-pin slew, SS    44.2 ps
+setup at SS                 -5.9 ps, TNS -14.8 ps
+hold, worst corner          +8.6 ps
+hold buffers                873
+SLVT instances              2,575 of 130,826 (2.0%)
+==========================  =========================
+
+Every clock target is met at SS on placement parasitics; routing and
+extraction will move these figures. The faster tree brought ``clk`` and
+``aclk`` closer at FF as well, and hold repair then needed 873 buffers
+against 22. TT slew was not measured in these runs.
