@@ -132,7 +132,7 @@ foreach inst [$block getInsts] {
         set upper [$driver getInst]
         set name [$inst getName]_enable$merged
         set and_gate [odb::dbInst_create $block $and_master $name]
-        set enable_net [odb::dbNet_create $block $name]
+        set enable_net [odb::dbNet_create $block ${name}_net]
         [$and_gate findITerm A] connect [[$upper findITerm ENA] getNet]
         [$and_gate findITerm B] connect [[$inst findITerm ENA] getNet]
         [$and_gate findITerm Y] connect $enable_net

@@ -69,6 +69,17 @@ modes = ["shift"]
 input_ns = [0.0, 0.250]
 output_ns = [0.0, 0.376]
 
+# the interface answers every access with OKAY and takes word addresses
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface description states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored, as the interface description states"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
