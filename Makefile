@@ -10,8 +10,9 @@ PYTHON ?= /usr/bin/python3
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CELL_LIBS := $(wildcard $(NLDM)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)
 
-# timing-driven global placement adds about 45 minutes at 130,000 cells
-TIMING_DRIVEN ?= 1
+# Timing-driven global placement adds about 45 minutes at 130,000 cells, and
+# without it setup came within 7 ps after repair (runs/), so it stays off.
+TIMING_DRIVEN ?= 0
 
 export FLOW_HOME THREADS TOP LIB_DIR TIMING_DRIVEN
 export OUT := $(BUILD)
@@ -21,7 +22,11 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all ci synth floorplan pdn place cts macro-views check-floorplan check-floorplan-fails \
+.PHONY: all ci synth floorplan pdn place cts route final views signoff macro-views \
+	check-scan-shift check-four-state check-clock-tree check-cell-mix check-gated-flops check-power-runs \
+	check-ir-drop check-views check-scan-shift-fails check-four-state-fails check-clock-tree-fails \
+	check-gated-flops-fails check-cell-mix-fails check-views-fails check-own-checks-fails \
+	check-power-runs-fails check-ir-drop-fails check-floorplan check-floorplan-fails \
 	power-sources check-power-sources runs-place \
 	early bench validate clean FORCE
 .DELETE_ON_ERROR:
@@ -118,7 +123,7 @@ $(FAST_LIB_DIR)/views: $(FAST_CELL_LIBS)
 		*.gz) zcat $$lib > $(FAST_LIB_DIR)/$$(basename $$lib .gz) ;; *) cp $$lib $(FAST_LIB_DIR)/ ;; esac; done
 	@touch $@
 
-$(BUILD)/cts.inputs: $(BUILD)/placed.odb $(SDC) flow/cts.tcl $(LIB_DIR)/.inputs FORCE
+$(BUILD)/cts.inputs: $(BUILD)/placed.odb $(SDC) flow/corners.tcl flow/cts.tcl $(LIB_DIR)/.inputs FORCE
 	$(checksums)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs $(LIB_DIR)/views $(FAST_LIB_DIR)/views
@@ -126,6 +131,240 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs $(LIB_DIR)/views $(FAST_LIB_DIR)/views
 	@grep -E "^tree (built|repaired) .*(sinks|slew)|^worst slack|^tns" $(LOGS)/cts.log
 
 cts: $(BUILD)/cts.odb
+
+# global and detailed routing, with repair on global-route parasitics
+$(BUILD)/route.inputs: $(BUILD)/cts.odb $(SDC) flow/corners.tcl flow/route.tcl FORCE
+	$(checksums)
+
+$(BUILD)/routed.odb: $(BUILD)/route.inputs $(LIB_DIR)/views $(FAST_LIB_DIR)/views
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+	@grep -E "^(global route|repaired) |^worst slack|^tns|^\[INFO DRT-0199\]|^Design area" $(LOGS)/route.log
+
+route: $(BUILD)/routed.odb
+
+# final database, DEF and netlist
+$(BUILD)/final.inputs: $(BUILD)/routed.odb flow/final.tcl FORCE
+	$(checksums)
+
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+
+# GDS from the DEF with the platform's layer map and the cells' layouts
+# The lane, detector and alignment macros have no layout, so their cells
+# stay empty. KLayout finds the LEFs relative to the DEF's folder.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= /opt/eda/bin/python
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/klayout.lyt \
+		--lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.new \
+		-rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	@mv $@.new $@
+	@grep -E "ERROR|WARNING" $(LOGS)/gds.log | head -20 || true
+
+final: $(BUILD)/final.gds
+
+# hand-off views, each written in an OpenROAD session of its own
+VIEWS := $(BUILD)/views
+TYPICAL_LIB_DIR := $(BUILD)/lib_typical
+TYPICAL_CELL_LIBS := $(wildcard $(NLDM)/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2[0-2]*.lib*)
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef _slow.lib _typical.lib _fast.lib .spef .v .sdc)
+export TYPICAL_LIB_DIR
+
+$(TYPICAL_LIB_DIR)/views: $(TYPICAL_CELL_LIBS)
+	@mkdir -p $(TYPICAL_LIB_DIR) && rm -f $(TYPICAL_LIB_DIR)/*.lib
+	@for lib in $(TYPICAL_CELL_LIBS); do case $$lib in \
+		*.gz) zcat $$lib > $(TYPICAL_LIB_DIR)/$$(basename $$lib .gz) ;; *) cp $$lib $(TYPICAL_LIB_DIR)/ ;; esac; done
+	@touch $@
+
+# write_timing_model counts the port drivers into every arc, so the models
+# are written from a copy of the constraints without them
+$(BUILD)/$(TOP)_model.sdc: $(SDC)
+	@mkdir -p $(@D)
+	@test "$$(grep -c '^set_driving_cell ' $(SDC))" = 1 || \
+		{ echo "views: $(SDC) should set its drivers in one set_driving_cell line"; exit 1; }
+	@grep -v '^set_driving_cell ' $(SDC) > $@
+
+$(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/views.tcl
+	$(call run_stage,views_lef,VIEW=lef $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(TOP).v: $(BUILD)/final.odb flow/views.tcl
+	$(call run_stage,views_netlist,VIEW=netlist $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(TOP).spef: $(BUILD)/final.odb flow/views.tcl
+	$(call run_stage,views_spef,VIEW=spef $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(TOP).sdc: $(BUILD)/final.odb $(VIEWS)/$(TOP).spef $(SDC) flow/views.tcl $(LIB_DIR)/views
+	$(call run_stage,views_sdc,VIEW=sdc $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb $(VIEWS)/$(TOP).spef $(BUILD)/$(TOP)_model.sdc flow/views.tcl \
+		$(LIB_DIR)/views $(TYPICAL_LIB_DIR)/views $(FAST_LIB_DIR)/views
+	$(call run_stage,views_$*,VIEW=liberty CORNER=$* SDC=$(BUILD)/$(TOP)_model.sdc $(OPENROAD) flow/views.tcl)
+
+views: $(VIEW_FILES)
+
+# the project's own checks on the final layout
+# Each writes its result lines to $(CHECKS)/NAME.log; own_checks.py then
+# accepts a check that passed or whose missed result stands in
+# signoff/pending.
+CHECKS := $(BUILD)/checks
+GATE_NETLIST := $(BUILD)/final.v
+SCAN_CHAINS := $(BUILD)/scan_chains.txt
+define own_check
+	@mkdir -p $(CHECKS)
+	@echo "$(1): log in $(CHECKS)/$(1).log"
+	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; grep -E "^(PASS|FAIL) " $(CHECKS)/$(1).log || \
+		echo "$(1): no verdict"; exit $$status
+endef
+
+check-scan-shift: $(BUILD)/final.odb $(LIB_DIR)/views
+	$(call own_check,scan_shift,nice $(PYTHON) scripts/scan_shift.py $(GATE_NETLIST) $(SCAN_CHAINS) \
+		--liberty $(LIB_DIR) --work $(BUILD)/scan_shift)
+
+check-four-state: $(BUILD)/final.odb $(LIB_DIR)/views
+	$(call own_check,four_state,nice $(PYTHON) scripts/four_state.py $(GATE_NETLIST) --liberty $(LIB_DIR) \
+		--work $(BUILD)/four_state)
+
+CHECK_OPENROAD := timeout 3600 openroad -exit -no_init -no_splash -threads 2
+CHECK_PYTHON := timeout 600 openroad -python -exit -no_splash
+CORNER_VIEWS := $(LIB_DIR)/views $(FAST_LIB_DIR)/views $(TYPICAL_LIB_DIR)/views
+
+check-clock-tree: $(BUILD)/final.odb $(CORNER_VIEWS)
+	$(call own_check,clock_tree,DATABASE=$< $(CHECK_OPENROAD) scripts/clock_tree.tcl)
+
+check-cell-mix: $(BUILD)/final.odb
+	$(call own_check,cell_mix,$(CHECK_PYTHON) scripts/cell_mix.py $<)
+
+check-gated-flops: $(BUILD)/final.odb
+	$(call own_check,gated_flops,$(CHECK_PYTHON) scripts/gated_flops.py $<)
+
+# power of the workload, idle and frozen runs on the routed netlist, and the
+# static drop at 1.25 times the workload's power
+POWER_DIR := $(BUILD)/power
+IR_DIR := $(BUILD)/ir
+IR_INPUTS = POWER_ODB=$(BUILD)/final.odb POWER_LIB_DIR=$(POWER_DIR)/lib_typ POWER_SPEF=$(POWER_DIR)/pimc.spef \
+	POWER_SAIF=$(POWER_DIR)/workload.window.saif
+
+check-power-runs: $(BUILD)/final.odb
+	$(call own_check,power_runs,$(PYTHON) scripts/power_runs.py $(BUILD)/final.odb $(GATE_NETLIST) $(POWER_DIR))
+
+# the drop is taken at the workload activity that check-power-runs leaves
+check-ir-drop: $(BUILD)/final.odb
+	@test -f $(POWER_DIR)/workload.window.saif || \
+		{ echo "check-ir-drop: no workload activity in $(POWER_DIR); run check-power-runs first"; exit 1; }
+	@mkdir -p $(IR_DIR)
+	$(call own_check,ir_drop,$(IR_INPUTS) POWER_CONFIG=signoff/$(TOP).toml POWER_OUT=$(IR_DIR) \
+		$(CHECK_OPENROAD) scripts/ir_drop.tcl)
+
+VIEW_ARGUMENTS = --top $(TOP) --lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v --spef $(VIEWS)/$(TOP).spef \
+	--sdc $(VIEWS)/$(TOP).sdc --liberty $(addprefix $(VIEWS)/$(TOP)_,slow.lib typical.lib fast.lib)
+
+check-views: $(VIEW_FILES)
+	$(call own_check,check_views,$(PYTHON) scripts/check_views.py $(VIEW_ARGUMENTS))
+
+# each check must fail on a broken input
+check-scan-shift-fails: $(BUILD)/final.odb $(LIB_DIR)/views
+	@mkdir -p $(BUILD)/bad
+	$(PYTHON) tb/gate/break_netlist.py --swap-scan $(GATE_NETLIST) $(BUILD)/bad/scan_swapped.v
+	nice $(PYTHON) scripts/scan_shift.py $(BUILD)/bad/scan_swapped.v $(SCAN_CHAINS) --liberty $(LIB_DIR) \
+		--work $(BUILD)/bad/scan_shift > $(BUILD)/bad/scan_shift.log 2>&1; test $$? -ne 0
+	@grep -E "^(FAIL|scan_shift_errors)" $(BUILD)/bad/scan_shift.log
+	@grep -q "^scan_shift: chain [0-9]* gave [0-9]* wrong bits" $(BUILD)/bad/scan_shift.log && \
+		grep -q "^scan_shift: [0-9]* scan flops on no chain" $(BUILD)/bad/scan_shift.log && \
+		echo "check-scan-shift-fails: the broken chain was refused, as it should be"
+
+check-four-state-fails: $(BUILD)/final.odb $(LIB_DIR)/views
+	@mkdir -p $(BUILD)/bad
+	$(PYTHON) tb/gate/break_netlist.py --unknown-d s_axil_bvalid --liberty $(LIB_DIR) --work $(BUILD)/bad \
+		$(GATE_NETLIST) $(BUILD)/bad/bvalid_unknown.v
+	nice $(PYTHON) scripts/four_state.py $(BUILD)/bad/bvalid_unknown.v --liberty $(LIB_DIR) \
+		--work $(BUILD)/bad/four_state > $(BUILD)/bad/four_state.log 2>&1; test $$? -ne 0
+	@grep -E "^(FAIL|four_state_unknown_outputs)" $(BUILD)/bad/four_state.log
+	@grep -q "^four_state: s_axil_bvalid (1 bits) 1 bits unknown" $(BUILD)/bad/four_state.log && \
+		echo "check-four-state-fails: the unknown bvalid was refused, as it should be"
+
+$(BUILD)/bad/clock_gates.odb: $(BUILD)/cts.odb tests/cases/bad_clock_gates.tcl
+	@mkdir -p $(BUILD)/bad
+	$(CHECK_OPENROAD) tests/cases/bad_clock_gates.tcl
+
+$(BUILD)/bad/cell_mix.odb: $(BUILD)/final.odb tests/cases/bad_cell_mix.tcl
+	@mkdir -p $(BUILD)/bad
+	$(CHECK_OPENROAD) tests/cases/bad_cell_mix.tcl
+
+check-clock-tree-fails: $(BUILD)/bad/clock_gates.odb $(CORNER_VIEWS)
+	DATABASE=$< $(CHECK_OPENROAD) scripts/clock_tree.tcl > $(BUILD)/bad/clock_tree.log 2>&1 || true
+	@grep "^FAIL" $(BUILD)/bad/clock_tree.log
+	@grep -q "^FAIL clock_tree: .*clk skew" $(BUILD)/bad/clock_tree.log && \
+		echo "check-clock-tree-fails: the tree with bypassed gates was refused, as it should be"
+
+check-gated-flops-fails: $(BUILD)/bad/clock_gates.odb
+	$(CHECK_PYTHON) scripts/gated_flops.py $< > $(BUILD)/bad/gated_flops.log 2>&1 || true
+	@grep "^FAIL" $(BUILD)/bad/gated_flops.log
+	@grep -q "^FAIL gated_flops: .*under 85%" $(BUILD)/bad/gated_flops.log && \
+		echo "check-gated-flops-fails: the bypassed gates were found, as they should be"
+
+check-cell-mix-fails: $(BUILD)/bad/cell_mix.odb
+	$(CHECK_PYTHON) scripts/cell_mix.py $< > $(BUILD)/bad/cell_mix.log 2>&1 || true
+	@grep "^FAIL" $(BUILD)/bad/cell_mix.log
+	@grep -q "^FAIL cell_mix: SLVT" $(BUILD)/bad/cell_mix.log && \
+		echo "check-cell-mix-fails: the SLVT-heavy layout was refused, as it should be"
+
+check-power-runs-fails: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/bad
+	@sed '0,/^ SDFHx1_ASAP7_75t_L /s// NO_SUCH_CELL /' $(GATE_NETLIST) > $(BUILD)/bad/pimc_unknown_cell.v
+	@! $(PYTHON) scripts/power_runs.py $(BUILD)/final.odb $(BUILD)/bad/pimc_unknown_cell.v $(BUILD)/bad/power \
+		> $(BUILD)/bad/power.log 2>&1
+	@grep "^FAIL power_runs: gate-level build" $(BUILD)/bad/power.log && \
+		grep -q "Cannot find file containing module: 'NO_SUCH_CELL'" $(BUILD)/bad/power/sim/build.log && \
+		echo "check-power-runs-fails: the netlist with an unknown cell was refused, as it should be"
+
+check-ir-drop-fails: $(BUILD)/final.odb
+	@test -f $(POWER_DIR)/workload.window.saif || \
+		{ echo "check-ir-drop-fails: no workload activity in $(POWER_DIR); run check-power-runs first"; exit 1; }
+	@mkdir -p $(BUILD)/bad/ir
+	@grep -v '^VDD = ' signoff/$(TOP).toml > $(BUILD)/bad/no_vdd_sources.toml
+	@! $(IR_INPUTS) POWER_CONFIG=$(BUILD)/bad/no_vdd_sources.toml POWER_OUT=$(BUILD)/bad/ir \
+		$(CHECK_OPENROAD) scripts/ir_drop.tcl > $(BUILD)/bad/ir.log 2>&1
+	@grep "^FAIL ir_drop: no VDD feed points" $(BUILD)/bad/ir.log && \
+		echo "check-ir-drop-fails: the configuration without VDD feed points was refused, as it should be"
+
+check-views-fails: $(VIEW_FILES)
+	@mkdir -p $(BUILD)/bad
+	@awk '/^  PIN s_axis_ul_tvalid$$/ {skip = 1} !skip {print} /^  END s_axis_ul_tvalid$$/ {skip = 0}' \
+		$(VIEWS)/$(TOP).lef > $(BUILD)/bad/$(TOP).lef
+	@if $(PYTHON) scripts/check_views.py $(VIEW_ARGUMENTS) --lef $(BUILD)/bad/$(TOP).lef \
+		> $(BUILD)/bad/check_views.log 2>&1; then \
+		cat $(BUILD)/bad/check_views.log; echo "check-views-fails: the check passed a LEF without s_axis_ul_tvalid"; exit 1; fi
+	@grep -E "^(problem|FAIL)" $(BUILD)/bad/check_views.log
+	@grep -q "^FAIL check_views: the LEF lacks s_axis_ul_tvalid" $(BUILD)/bad/check_views.log && \
+		echo "check-views-fails: the LEF without s_axis_ul_tvalid was refused, as it should be"
+
+# sign-off: the command, then the project's own checks
+OWN_CHECKS := scan-shift four-state clock-tree cell-mix gated-flops power-runs ir-drop views
+signoff: $(BUILD)/final.gds $(VIEW_FILES)
+	@status=0; signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+		$(MAKE) -k $(addprefix check-,$(OWN_CHECKS)) || true; \
+		$(PYTHON) scripts/own_checks.py $(CHECKS) signoff/pending || status=1; \
+		exit $$status
+
+# the summary must refuse a failed check that nothing in the pending list covers
+check-own-checks-fails:
+	@mkdir -p $(BUILD)/bad/checks
+	@for check in scan_shift four_state clock_tree cell_mix gated_flops power_runs ir_drop check_views; do \
+		printf 'PASS %s\n' $$check > $(BUILD)/bad/checks/$$check.log; done
+	@printf 'slvt_pct 40.0\nFAIL cell_mix: SLVT is 40.0%% of the logic cells\n' > $(BUILD)/bad/checks/cell_mix.log
+	@if $(PYTHON) scripts/own_checks.py $(BUILD)/bad/checks signoff/pending > $(BUILD)/bad/own_checks.log; then \
+		cat $(BUILD)/bad/own_checks.log; echo "check-own-checks-fails: an unlisted failure passed"; exit 1; fi
+	@grep -q "^FAIL cell_mix" $(BUILD)/bad/own_checks.log && \
+		echo "check-own-checks-fails: the unlisted failure was refused, as it should be"
 
 # the placed picture and congestion for the run records
 runs-place: $(BUILD)/placed.odb

@@ -54,3 +54,31 @@ block's power grid. Signals stay on M1 to M7.
 Macro power figures (1.2 mW for each 1R1W register file and 0.8 mW for
 each single-port RAM) are estimates from the specification, because the
 memory views are abstracts with no power data of their own.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database, each in an
+OpenROAD session of its own:
+
+===================  ==============================================================
+file                 contents
+===================  ==============================================================
+``pimc.lef``         abstract: signal pins on M4 and M5, supply pins on the M9
+                     straps, M1 to M8 obstructed with a track of clearance at each pin
+``pimc_slow.lib``    timing model at SS, 0.63 V, 100 C
+``pimc_typical.lib`` timing model at TT
+``pimc_fast.lib``    timing model at FF, 0.77 V, 0 C
+``pimc.spef``        parasitics extracted with the platform's rules (one set, used at
+                     every corner)
+``pimc.v``           netlist without taps and fill
+``pimc.sdc``         the functional mode's constraints as the block was signed off
+===================  ==============================================================
+
+The timing models are written from the constraints without the port driving
+cell, because the model would otherwise count that driver into every arc.
+They hold no on-chip variation, and ``scan_en`` has no arcs since the
+functional mode holds it low. The hold figures at the clock-to-input arcs
+include the block's own clock insertion delay, which the chip's tree must
+cover. Figures that rest on the macros' views (typical only) are estimates.
+M8 is obstructed because the block's supply straps occupy it.

@@ -378,6 +378,45 @@ on ``aclk``. ``scan_en`` drives every clock gate's test enable. The scan ports
 stand in the RTL with ``scan_out`` tied low, and the chains are inserted
 after synthesis.
 
+Floorplan and clock trees
+-------------------------
+
+The RTL was frozen with the outline below. A later change to the RTL needs a
+reason from a report, a review or a failing test, and the commit names it.
+
+====================  ==================================================================
+item                  value
+====================  ==================================================================
+die                   219.510 x 156.600 um (1.40:1)
+core                  215.190 x 152.280 um, 2.16 um inside the die
+utilization           54.0% at the floorplan (17,693 um2 of cells with scan, and macros)
+alignment RAMs        west edge, one at each end, pins facing the core
+detector RAMs         south edge, east of the alignment RAMs
+lane register files   one column east of the detector, taps under history for each lane
+stream inputs         west edge, between the alignment RAMs
+cleaned uplink        east edge
+AXI4-Lite, clocks     north edge, clocks and resets at the centre
+scan                  south edge, east of the macros
+signal layers         M2 to M7 (clocks M4 to M7)
+supply                M1, M2 rails, M5 to M7 straps every 2.7 um, M8 and M9 under the bumps
+====================  ==================================================================
+
+Both clock trees start at a BUFx24 beside their port and are built from SLVT
+BUFx12 cells. Before the tree is built, a synthesized clock gate below a
+unit's root gate is moved onto the root gate's clock, with an AND of the two
+enables, so that no register is behind more than one gate. Each gate is then
+split into clones that share its clock, enable and test enable, one beside
+each group of at most 40 sinks within 15 um. All gates are SLVT ``ICGx2``.
+The macros' clock pins are taken off before the tree and each is driven
+afterwards by a buffer of its own beside the macro, from the leaf of its own
+gate nearest to it. A chain of buffers ahead of the ``aclk`` port buffer
+brings the mean arrival of ``aclk`` to that of ``clk``.
+
+The targets are 80 ps of skew and 350 ps (``clk``) or 420 ps (``aclk``) of
+insertion delay. They are read at every corner, so SS binds, over every
+register and macro clock pin, with the insertion delay taken as the latest
+arrival.
+
 Units
 -----
 

@@ -22,10 +22,12 @@ proc snap {value step} {
 }
 
 # outline
-# the core holds the standard cells (with scan) and macros at 54%. The die is
-# 1.4 wide to 1 high, and the core sits 2.16 um inside it, a multiple of both
-# the row height and the M4 track pitch, so macros flush with the core edge
-# keep their pins on track.
+# outline
+# The outline was fixed at RTL freeze: the frozen netlist with scan flops and
+# macros takes 17,693 um2, which fills a core of 215.190 x 152.280 um to 54%.
+# The die is 1.4 wide to 1 high, and the core sits 2.16 um inside it, a
+# multiple of both the row height and the M4 track pitch, so macros flush
+# with the core edge keep their pins on track.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -35,24 +37,18 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-set utilization 0.54
-set aspect 1.4
 set margin 2.16
-set core_area [expr {$cell_area / $utilization}]
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [snap [expr {$die_height - 2.0 * $margin}] 0.27]
-set core_width [snap [expr {$core_area / $core_height}] 0.054]
+set core_width 215.190
+set core_height 152.280
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
-puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells and macros %.1f um2, %.1f%% of the core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}] \
+    $core_width $core_height $die_width $die_height]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]

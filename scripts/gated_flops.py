@@ -1,14 +1,27 @@
-# openroad -python -exit scripts/gated_flops.py DATABASE [MINIMUM_PERCENT]
+# openroad -python -exit scripts/gated_flops.py DATABASE
 # A flip-flop counts as gated when a clock gate cell lies on its clock path
 # between the clock port and its clock pin.
+import os
 import sys
 
 import odb
 
-MINIMUM_PERCENT = float(sys.argv[2]) if len(sys.argv) > 2 else 85.0
+MINIMUM_PERCENT = 85.0
 
+
+def fail(reason):
+    print(f"FAIL gated_flops: {reason}")
+    sys.exit(1)
+
+
+if len(sys.argv) != 2:
+    fail("usage: gated_flops.py DATABASE")
+if not os.path.isfile(sys.argv[1]):
+    fail(f"no database {sys.argv[1]}")
 database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
+if database.getChip() is None:
+    fail(f"{sys.argv[1]} holds no design")
 block = database.getChip().getBlock()
 
 
@@ -51,12 +64,15 @@ for inst in block.getInsts():
         other[source] = other.get(source, 0) + 1
 
 if flops == 0:
-    sys.exit("gated_flops: no flip-flops found")
+    fail("no flip-flops found")
 for source, count in sorted(other.items(), key=str):
-    print(f"gated_flops: {count} flops clocked from {source}")
+    print(f"flops_clocked_from_{str(source).replace(' ', '_')} {count}")
 share = 100.0 * gated / flops
-print(f"gated_flops: {gated} of {flops} flip-flops behind a clock gate ({share:.1f}%)")
-if share < MINIMUM_PERCENT or other:
-    print(f"gated_flops: FAIL (at least {MINIMUM_PERCENT:.0f}% wanted, every clock pin traced)")
-    sys.exit(1)
-print("gated_flops: pass")
+print(f"flops {flops}")
+print(f"gated_flops {gated}")
+print(f"gated_flops_pct {share:.1f}")
+if other:
+    fail(f"{sum(other.values())} clock pins not traced to a gate or a port")
+if share < MINIMUM_PERCENT:
+    fail(f"{share:.1f}% of flip-flops behind a clock gate, under {MINIMUM_PERCENT:.0f}%")
+print("PASS gated_flops")
