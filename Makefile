@@ -398,7 +398,8 @@ early: $(BUILD)/placed.odb
 
 # CI places without the timing-driven iterations, which would triple its time
 ci: TIMING_DRIVEN := 0
-ci: validate bench place check-power-sources early check-floorplan check-floorplan-fails
+ci: validate bench place check-power-sources early check-floorplan check-floorplan-fails \
+	check-own-checks-fails
 
 clean:
 	rm -rf $(BUILD)
