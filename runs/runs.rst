@@ -17,6 +17,8 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-25  521d72a     placement  -16.8      -92.2        --     0 (GR)    --     18,114       2026-12-25-place-rtl-timing
 12-25  a5c4092     placement  -6.8       -67.8        --     0 (GR)    --     18,127       2026-12-25-place-rtl-timing
 12-25  a5c4092     cts        -4.9       -19.3        -6.0   --        --     18,895       2026-12-25-cts-first
+12-25  6f555ce     cts        -5.5       -34.3        +5.8   --        --     19,144       2026-12-25-cts-gates
+12-25  a829c50     cts        -5.9       -14.8        +8.6   --        --     19,034       2026-12-25-cts-gates
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The

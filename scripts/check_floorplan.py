@@ -9,6 +9,7 @@ import odb
 
 UTILIZATION = 0.54
 ASPECT = 1.4
+FROZEN_CORE_UM = {"core_width": 215.190, "core_height": 152.280}
 HALO_UM = 2.0
 TOP_SIGNAL_LAYER = "M7"
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -52,6 +53,10 @@ def check_outline(block, floorplan_block, dbu):
     aspect = die.dx() / die.dy()
     if abs(aspect / ASPECT - 1) > 0.01:
         fail(f"outline: die is {aspect:.3f}:1, target {ASPECT}:1")
+    width, height = core.dx() / dbu, core.dy() / dbu
+    if abs(width - FROZEN_CORE_UM["core_width"]) > 0.001 or abs(height - FROZEN_CORE_UM["core_height"]) > 0.001:
+        fail(f"outline: core is {width:.3f} x {height:.3f} um, frozen at "
+             f"{FROZEN_CORE_UM['core_width']:.3f} x {FROZEN_CORE_UM['core_height']:.3f} um")
     sized = 0.0
     for inst in floorplan_block.getInsts():
         master = inst.getMaster()
@@ -155,10 +160,10 @@ def check_flow_settings():
         fail(f"routing layers: the flow does not route signals on M1 to {TOP_SIGNAL_LAYER}")
     with open(os.path.join(FLOW, "floorplan.tcl")) as handle:
         floorplan = handle.read()
-    for name, value in (("utilization", UTILIZATION), ("aspect", ASPECT)):
+    for name, value in FROZEN_CORE_UM.items():
         match = re.search(rf"set {name} ([0-9.]+)", floorplan)
         if not match or float(match.group(1)) != value:
-            fail(f"flow setting: {name} is not {value}")
+            fail(f"flow setting: {name} is not the frozen {value} um")
 
 
 def driver_of(net):
