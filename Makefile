@@ -22,7 +22,7 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all ci synth floorplan pdn place cts route final views signoff macro-views \
+.PHONY: all ci synth floorplan pdn place cts route final runs-final views signoff macro-views \
 	check-scan-shift check-four-state check-clock-tree check-cell-mix check-gated-flops check-power-runs \
 	check-ir-drop check-views check-scan-shift-fails check-four-state-fails check-clock-tree-fails \
 	check-gated-flops-fails check-cell-mix-fails check-views-fails check-own-checks-fails \
@@ -164,13 +164,19 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/klayout.lyt \
 		--lef-files $(GDS_LEFS) --reference-dir $(BUILD)
 	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
-		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.new \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD)/final.new.gds \
 		-rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
-	@mv $@.new $@
+	@mv $(BUILD)/final.new.gds $@
 	@grep -E "ERROR|WARNING" $(LOGS)/gds.log | head -20 || true
 
 final: $(BUILD)/final.gds
+
+# the final picture for the run records
+runs-final: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/reports
+	openroad -python -exit scripts/layout_image.py $< $(BUILD)/reports/final.png > /dev/null
+	cp $(BUILD)/reports/final.png runs/final.png
 
 # hand-off views, each written in an OpenROAD session of its own
 VIEWS := $(BUILD)/views
@@ -253,8 +259,10 @@ IR_DIR := $(BUILD)/ir
 IR_INPUTS = POWER_ODB=$(BUILD)/final.odb POWER_LIB_DIR=$(POWER_DIR)/lib_typ POWER_SPEF=$(POWER_DIR)/pimc.spef \
 	POWER_SAIF=$(POWER_DIR)/workload.window.saif
 
-check-power-runs: $(BUILD)/final.odb
-	$(call own_check,power_runs,$(PYTHON) scripts/power_runs.py $(BUILD)/final.odb $(GATE_NETLIST) $(POWER_DIR))
+# The netlist without taps and fill is simulated, since Verilator 5.046 stopped
+# with an internal error (V3Localize) on the one with 460,000 fill cells.
+check-power-runs: $(BUILD)/final.odb $(VIEWS)/$(TOP).v
+	$(call own_check,power_runs,$(PYTHON) scripts/power_runs.py $(BUILD)/final.odb $(VIEWS)/$(TOP).v $(POWER_DIR))
 
 # the drop is taken at the workload activity that check-power-runs leaves
 check-ir-drop: $(BUILD)/final.odb

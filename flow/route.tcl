@@ -57,9 +57,6 @@ if {![design_is_routed]} {
     error "route: unrouted nets remain"
 }
 
-# fill every row, after routing, since fillers have no signal pins
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-check_placement -verbose
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -4,9 +4,10 @@ Runs
 Each row is one run of the flow that decided something, and its record is
 named in the last column. WNS and TNS are setup at SS (0.63 V, 100 C) with
 the constraints' 5% derates and uncertainty, with ideal clocks at placement
-and the built tree after it, on placement parasitics. Hold is the worst of
-SS and FF. Overflow after detailed routing and DRC need routing, which no
-run has reached yet.
+and the built tree after it, on placement parasitics up to the clock tree,
+global-route parasitics at routing and extracted parasitics at sign-off.
+Hold is the worst of SS and FF. Overflow is the global route's, and DRC
+the detailed router's violations.
 
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    area (um2)   record
@@ -19,6 +20,8 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-25  a5c4092     cts        -4.9       -19.3        -6.0   --        --     18,895       2026-12-25-cts-first
 12-25  6f555ce     cts        -5.5       -34.3        +5.8   --        --     19,144       2026-12-25-cts-gates
 12-25  a829c50     cts        -5.9       -14.8        +8.6   --        --     19,034       2026-12-25-cts-gates
+12-25  (this)      route      -26.1      -273.4       +7.7   0         0      19,078       2026-12-25-route-first
+12-25  (this)      sign-off   -25.1      -618.7       -3.5   0         0      19,078       2026-12-25-signoff-first
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The

@@ -141,9 +141,10 @@ set status [catch {
     } elseif {[design_is_routed]} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        # write_spef -nets crashed on this netlist's names, so every net is written
         set spef [file tempfile spef_path clock_tree.spef]
         close $spef
-        write_spef -nets [join $tree_nets] $spef_path
+        write_spef $spef_path
         foreach corner [dict keys $corner_dirs] {
             read_spef -corner $corner $spef_path
         }
