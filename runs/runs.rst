@@ -20,8 +20,8 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-25  a5c4092     cts        -4.9       -19.3        -6.0   --        --     18,895       2026-12-25-cts-first
 12-25  6f555ce     cts        -5.5       -34.3        +5.8   --        --     19,144       2026-12-25-cts-gates
 12-25  a829c50     cts        -5.9       -14.8        +8.6   --        --     19,034       2026-12-25-cts-gates
-12-25  (this)      route      -26.1      -273.4       +7.7   0         0      19,078       2026-12-25-route-first
-12-25  (this)      sign-off   -25.1      -618.7       -3.5   0         0      19,078       2026-12-25-signoff-first
+12-25  6ed5002     route      -26.1      -273.4       +7.7   0         0      19,078       2026-12-25-route-first
+12-25  6ed5002     sign-off   -25.1      -618.7       -3.5   0         0      19,078       2026-12-25-signoff-first
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The

@@ -20,7 +20,7 @@ detector register files.
 
 The design is **not signed off**. The RTL is frozen, and the full design at
 three lanes runs through every stage to a routed, filled GDS. The first whole
-`signoff run` (both modes, on the layout that the flow of commit `COMMIT`
+`signoff run` (both modes, on the layout that the flow of commit `6ed5002`
 built) gave **SIGNOFF FAIL**: setup misses by 25.1 ps at
 SS on 74 endpoints, one scan input misses hold by 3.5 ps at FF, and about 100
 clock gate test-enable pins exceed the slew limit. Every other check that
@@ -50,7 +50,7 @@ tree's netlist, gave 5.6% and 77.4%: frozen misses 70%); the drop check at
 has run stage by stage in the working tree, not yet in one piece from a
 clean checkout. `signoff/pending` lists the misses.
 
-Figures below come from the build of commit `COMMIT` (layout, views, the
+Figures below come from the build of commit `6ed5002` (layout, views, the
 sign-off run and the own checks) unless the row names another run;
 `runs/runs.rst` lists every run.
 
