@@ -22,14 +22,14 @@ The design is **not signed off**. The RTL is frozen, and the full design at
 three lanes runs through every stage to a routed, filled GDS. The first whole
 `signoff run` (both modes, on the layout that the flow of commit `6ed5002`
 built) gave **SIGNOFF FAIL**: setup misses by 25.1 ps at
-SS on 74 endpoints, one scan input misses hold by 3.5 ps at FF, and about 100
-clock gate test-enable pins exceed the slew limit. Every other check that
-ran passed (lock, design, bench, coverage, mutants, gatesim, size, equiv,
-rtl, structure, crossings, placement, macros, grid, power, ir, drc, lvs,
-parasitics, corners, sdc); `runs/2026-12-25-signoff-first.rst` has the
-whole list.
+SS on 74 endpoints, one scan input misses hold by 3.5 ps at FF, about 100
+clock gate test-enable pins exceed the slew limit, and the run had no
+recorded figures to compare with yet (`runs/signoff.csv`). The other 26
+checks passed, among them gatesim, equiv, rtl, crossings, routing, drc, lvs,
+power, ir, clocks and sdc; `runs/2026-12-25-signoff-first.rst` has the whole
+list.
 
-RTL freeze: the RTL is frozen at this commit, with the outline fixed at
+RTL freeze: the RTL is frozen as of commit `6ed5002`, with the outline fixed at
 215.190 x 152.280 um of core (219.510 x 156.600 um die, 1.40:1, 54.0% at the
 floorplan). A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
