@@ -117,3 +117,12 @@ Idle and frozen power on the routed netlist, and the drop at 1.25 times
 full load by the project's own run, as above. ``make signoff`` ran here
 step by step in the working tree (route, final, views, the sign-off command
 and each check in parallel), not in one piece from a clean checkout.
+
+Recorded figures
+----------------
+
+``runs/signoff.csv`` is written by ``signoff run --record``. It came from a
+second run on the same layout (``--only size,placement,routing,power,ir,
+slack,clocks,corners,parasitics,electrical --record``), which gave the same
+figures as the whole run: setup -0.025131 ns, hold -0.003543 ns, 65.3323 mW,
+711,947 um of wire. The next whole run compares with it.
