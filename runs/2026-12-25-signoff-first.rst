@@ -110,6 +110,14 @@ The worst slew anywhere on the clock trees (not only at sinks) is 74 to
 76 ps, at the input of one leaf buffer; the specification sets no limit
 there, and the SDC sets no clock-path slew limit.
 
+The same two scripts did run once, while they were written, on the first
+clock tree's database (``2026-12-25-cts-first``, placement parasitics, TT,
+activity over 10 us of the workload, idle and frozen runs after the carrier
+starts): 49.13 mW at full load, 2.75 mW idle (5.6%) and 38.02 mW frozen
+(77.4%, against 70%), with 99.5% of pins annotated, and a drop at 1.25 times
+full load of 2.08% on VDD and 1.69% on VSS. That netlist predates the clock
+gate changes, so these figures are not the final layout's.
+
 Not checked
 -----------
 
