@@ -1,5 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
+# The flow's stages always run on this many threads: the placer, the router
+# and repair give different (equally valid) layouts at other counts, so the
+# committed figures rebuild exactly only at a fixed count. THREADS sets only
+# the parallel jobs of the sign-off command.
+FLOW_THREADS := 8
 TOP := pimc
 BUILD := build/$(TOP)
 LIB_DIR := $(BUILD)/lib
@@ -14,13 +19,13 @@ CELL_LIBS := $(wildcard $(NLDM)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)
 # without it setup came within 7 ps after repair (runs/), so it stays off.
 TIMING_DRIVEN ?= 0
 
-export FLOW_HOME THREADS TOP LIB_DIR TIMING_DRIVEN
+export FLOW_HOME FLOW_THREADS TOP LIB_DIR TIMING_DRIVEN
 export OUT := $(BUILD)
 export SDC := constraints/pimc.sdc
 export PIMC_MODE := func
 export TMPDIR := /tmp
 
-OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
 .PHONY: all ci synth floorplan pdn place cts route final runs-final views signoff macro-views \
 	check-scan-shift check-four-state check-clock-tree check-cell-mix check-gated-flops check-power-runs \

@@ -1,4 +1,4 @@
-set_thread_count $::env(THREADS)
+set_thread_count $::env(FLOW_THREADS)
 
 # slow corner, all three Vt, and the macro views without power
 suppress_message STA 1212

@@ -1,4 +1,4 @@
-set_thread_count $::env(THREADS)
+set_thread_count $::env(FLOW_THREADS)
 
 # slow and fast corners
 # OpenROAD takes no second corner once a library or a wire estimate is

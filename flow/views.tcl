@@ -2,7 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(OUT)
 set views $out/views
 file mkdir $views
-set_thread_count $::env(THREADS)
+set_thread_count $::env(FLOW_THREADS)
 read_db $out/final.odb
 set block [ord::get_db_block]
 set top [$block getName]
