@@ -27,7 +27,7 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
-.PHONY: all ci synth floorplan pdn place cts route final runs-final views signoff macro-views \
+.PHONY: all ci synth floorplan pdn place cts route eco final runs-final views signoff macro-views \
 	check-scan-shift check-four-state check-clock-tree check-cell-mix check-gated-flops check-power-runs \
 	check-ir-drop check-views check-scan-shift-fails check-four-state-fails check-clock-tree-fails \
 	check-gated-flops-fails check-cell-mix-fails check-views-fails check-own-checks-fails \
@@ -147,8 +147,22 @@ $(BUILD)/routed.odb: $(BUILD)/route.inputs $(LIB_DIR)/views $(FAST_LIB_DIR)/view
 
 route: $(BUILD)/routed.odb
 
+# repair on extracted parasitics of the routed layout, and the nets of the
+# changed cells routed again
+$(BUILD)/eco.inputs: $(BUILD)/routed.odb $(SDC) flow/corners.tcl flow/extract.tcl flow/eco.tcl FORCE
+	$(checksums)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs $(LIB_DIR)/views $(FAST_LIB_DIR)/views
+	@mkdir -p $(BUILD)/reports
+	$(call run_stage,extract,EXTRACT_DB=$(BUILD)/routed.odb EXTRACT_SPEF=$(BUILD)/reports/routed.spef \
+		$(OPENROAD) flow/extract.tcl)
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	@grep -E "^eco |^worst slack|^tns|^\[INFO DRT-0199\]|^Design area" $(LOGS)/eco.log
+
+eco: $(BUILD)/eco.odb
+
 # final database, DEF and netlist
-$(BUILD)/final.inputs: $(BUILD)/routed.odb flow/final.tcl FORCE
+$(BUILD)/final.inputs: $(BUILD)/eco.odb flow/final.tcl FORCE
 	$(checksums)
 
 $(BUILD)/final.odb: $(BUILD)/final.inputs
@@ -264,10 +278,11 @@ IR_DIR := $(BUILD)/ir
 IR_INPUTS = POWER_ODB=$(BUILD)/final.odb POWER_LIB_DIR=$(POWER_DIR)/lib_typ POWER_SPEF=$(POWER_DIR)/pimc.spef \
 	POWER_SAIF=$(POWER_DIR)/workload.window.saif
 
-# The netlist without taps and fill is simulated, since Verilator 5.046 stopped
-# with an internal error (V3Localize) on the one with 460,000 fill cells.
+# The netlist without tap and fill cells is simulated, since those cells have
+# no signal pins and would only lengthen the gate-level build.
 check-power-runs: $(BUILD)/final.odb $(VIEWS)/$(TOP).v
-	$(call own_check,power_runs,$(PYTHON) scripts/power_runs.py $(BUILD)/final.odb $(VIEWS)/$(TOP).v $(POWER_DIR))
+	$(call own_check,power_runs,nice timeout 10800 $(PYTHON) scripts/power_runs.py $(BUILD)/final.odb \
+		$(VIEWS)/$(TOP).v $(POWER_DIR))
 
 # the drop is taken at the workload activity that check-power-runs leaves
 check-ir-drop: $(BUILD)/final.odb
@@ -330,9 +345,9 @@ check-cell-mix-fails: $(BUILD)/bad/cell_mix.odb
 	@grep -q "^FAIL cell_mix: SLVT" $(BUILD)/bad/cell_mix.log && \
 		echo "check-cell-mix-fails: the SLVT-heavy layout was refused, as it should be"
 
-check-power-runs-fails: $(BUILD)/final.odb
+check-power-runs-fails: $(BUILD)/final.odb $(VIEWS)/$(TOP).v
 	@mkdir -p $(BUILD)/bad
-	@sed '0,/^ SDFHx1_ASAP7_75t_L /s// NO_SUCH_CELL /' $(GATE_NETLIST) > $(BUILD)/bad/pimc_unknown_cell.v
+	@sed '0,/^ SDFHx1_ASAP7_75t_L /s// NO_SUCH_CELL /' $(VIEWS)/$(TOP).v > $(BUILD)/bad/pimc_unknown_cell.v
 	@! $(PYTHON) scripts/power_runs.py $(BUILD)/final.odb $(BUILD)/bad/pimc_unknown_cell.v $(BUILD)/bad/power \
 		> $(BUILD)/bad/power.log 2>&1
 	@grep "^FAIL power_runs: gate-level build" $(BUILD)/bad/power.log && \
@@ -360,11 +375,13 @@ check-views-fails: $(VIEW_FILES)
 	@grep -q "^FAIL check_views: the LEF lacks s_axis_ul_tvalid" $(BUILD)/bad/check_views.log && \
 		echo "check-views-fails: the LEF without s_axis_ul_tvalid was refused, as it should be"
 
-# sign-off: the command, then the project's own checks
+# sign-off: the command, with the project's own checks beside it
 OWN_CHECKS := scan-shift four-state clock-tree cell-mix gated-flops power-runs ir-drop views
 signoff: $(BUILD)/final.gds $(VIEW_FILES)
-	@status=0; signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-		$(MAKE) -k $(addprefix check-,$(OWN_CHECKS)) || true; \
+	@status=0; rm -f $(CHECKS)/*.log; \
+		$(MAKE) -k $(addprefix check-,$(OWN_CHECKS)) > $(BUILD)/own_checks.out 2>&1 & checks=$$!; \
+		signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+		wait $$checks; cat $(BUILD)/own_checks.out; \
 		$(PYTHON) scripts/own_checks.py $(CHECKS) signoff/pending || status=1; \
 		exit $$status
 

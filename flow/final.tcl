@@ -1,5 +1,5 @@
 set out $::env(OUT)
-read_db $out/routed.odb
+read_db $out/eco.odb
 
 # fill every row, in each row's own threshold voltage, after routing, since
 # fill cells have no signal pins

@@ -31,6 +31,7 @@ TB_FILES = [
 SAIF_NET = re.compile(r"^\((\S+) \(T0 \d+\) \(T1 (\d+)\) \(TZ \d+\) \(TX \d+\) \(TB \d+\) \(TC (\d+)\)\)$")
 SAIF_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$\[\]\\.]*$")
 BENCH_FILES = ["tb/pimc_tb_axi_master.sv", "tb/pimc_tb.sv", "tb/gate_power/pimc_power_dump.sv"]
+TRACE_CONFIG = "tb/gate_power/pimc_power_trace.vlt"
 
 
 class Failure(Exception):
@@ -111,8 +112,8 @@ def models(out, lib_dir, netlist):
 
 
 def build(sim, netlist):
-    sources = [f"{ROOT}/{path}" for path in TB_FILES] + [f"{sim}/cells.v", f"{sim}/stubs.v", netlist] + \
-        [f"{ROOT}/{path}" for path in BENCH_FILES]
+    sources = [f"{ROOT}/{TRACE_CONFIG}"] + [f"{ROOT}/{path}" for path in TB_FILES] + \
+        [f"{sim}/cells.v", f"{sim}/stubs.v", netlist] + [f"{ROOT}/{path}" for path in BENCH_FILES]
     binary = f"{sim}/obj/pimc_tb_gate"
     stamp = f"{sim}/inputs.sha256"
     flags = ["--binary", "--timing", "--trace-saif", "--trace-underscore", "--timescale", "1ns/1ps",
