@@ -156,7 +156,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs $(LIB_DIR)/views $(FAST_LIB_DIR)/views
 	@mkdir -p $(BUILD)/reports
 	$(call run_stage,extract,EXTRACT_DB=$(BUILD)/routed.odb EXTRACT_SPEF=$(BUILD)/reports/routed.spef \
 		$(OPENROAD) flow/extract.tcl)
-	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,ECO_LOG=$(LOGS)/eco.log $(OPENROAD) flow/eco.tcl)
 	@grep -E "^eco |^worst slack|^tns|^\[INFO DRT-0199\]|^Design area" $(LOGS)/eco.log
 
 eco: $(BUILD)/eco.odb

@@ -174,8 +174,31 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 write_db $out/eco_placed.odb
 
 # detailed route of the touched nets
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \
-    -droute_end_iter 64
+# The route can stop on a pin of an untouched net whose access points all lie
+# outside the worklet that reroutes the net (DRT-1231). The wires of each such
+# pin's net are destroyed and the route starts again.
+set log $::env(ECO_LOG)
+for {set attempt 1} {1} {incr attempt} {
+    set offset [file size $log]
+    if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \
+        -droute_end_iter 64} message]} {
+        break
+    }
+    set handle [open $log]
+    seek $handle $offset
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {$pins eq "" || $attempt == 6} {
+        error "eco: detailed route stopped: $message"
+    }
+    foreach {match pin} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: attempt $attempt stopped at $pin, wires of [$net getName] destroyed"
+    }
+}
 if {![design_is_routed]} {
     error "eco: unrouted nets remain"
 }
