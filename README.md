@@ -105,8 +105,14 @@ project's build machine. `.ci/run` installs the remaining Debian packages.
 | `make place` | synthesis, scan, floorplan, power grid and placement |
 | `make cts` | clock trees with setup and hold repair at SS and FF |
 | `make route` | global route, repair at SS and FF, detailed route |
-| `make final` | fill, final database, DEF, netlist and GDS |
+| `make eco` | repair on extracted parasitics of the routed layout, and a second detailed route |
+| `make final` | fill of the ECO's database, final database, DEF, netlist and GDS |
 | `make views` | LEF, Liberty at SS, TT and FF, SPEF, netlist and SDC |
 | `make signoff` | every stage to GDS, the hand-off views, `signoff run` and the project's own checks |
 | `make check-NAME`, `make check-NAME-fails` | one of the own checks, and its refusal of a broken input |
 | `python3 tests/test_pimc_model.py` | self-check of the reference model |
+
+The flow's stages always run on 8 threads (`FLOW_THREADS` in the Makefile),
+since the placer, the router and repair can give another layout at another
+count. `THREADS` sets only the number of jobs of `signoff run`. A stage runs
+again only when the content of its inputs changes.
