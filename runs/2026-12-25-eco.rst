@@ -72,3 +72,45 @@ The fourth attempt routes every signal wire again on the guides, which is
 the route stage's detailed route on the repaired placement, and sets the
 route stage's layers (M2 to M7, clocks M4 to M7) for the incremental global
 route, which the first three attempts left at the default.
+
+Result
+------
+
+The fourth attempt, in the clean checkout of ``7f2fd59`` on 8 threads,
+routed clean in eight passes (50,097, 11,587, 9,564, 361 violations, then
+down to 0) in 100 minutes, close to the route stage's own passes (49,497,
+11,404, 9,695, 386). Extracted again, the layout is worse in setup than
+before the ECO:
+
+::
+
+    eco end
+    worst slack max -44.6
+    worst slack min 5.5
+    tns max -643.5
+
+    u_filter/g_lane[2].u_lane/k3_sum_5[26]$_DFF_P_/D  1150.16  1194.78  -44.62 (VIOLATED)
+    u_filter/g_lane[1].u_lane/_9360__clone5/SE  320.00  339.05  -19.05 (VIOLATED)
+
+===========================  ==========  ==========
+figure (SS, extracted)       before      after
+===========================  ==========  ==========
+setup WNS                    -25.1 ps    -44.6 ps
+setup TNS                    -618.7 ps   -643.5 ps
+hold WNS (SS and FF)         -2.7 ps     +5.5 ps
+slew violations              100 pins    10 pins
+cell area                    19,078 um2  19,087 um2
+===========================  ==========  ==========
+
+Hold and most slew misses are mended. Setup is not: the repair closed
+setup on the old wires, and a new detailed route of every net moves the
+parasitics of the critical paths by tens of picoseconds (the worst path now
+ends in lane 2, not in the detector). The ten remaining slew misses are
+test-enable pins of lane 1's clock gate clones, which the first
+``repair_design`` had brought under the limit less its 10% margin on the
+old wires.
+
+A stage that reroutes every net therefore needs a second repair on its own
+extraction, followed by a route that keeps the wires of unchanged nets. The
+third attempt's incremental route is the one to take up again, now with the
+route stage's layers set for its global route, which it lacked.
