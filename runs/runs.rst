@@ -23,6 +23,7 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-25  6ed5002     route      -26.1      -273.4       +7.7   0         0      19,078       2026-12-25-route-first
 12-25  6ed5002     sign-off   -25.1      -618.7       -3.5   0         0      19,078       2026-12-25-signoff-first
 12-25  7f2fd59     eco        -44.6      -643.5       +5.5   --        0      19,087       2026-12-25-eco
+12-25  7f2fd59     sign-off   -44.6      -643.4       +5.5   0         0      19,087       2026-12-25-signoff-eco
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The

@@ -12,22 +12,22 @@ with ten SRAM macros.
 
 ![final layout](runs/final.png)
 
-Routed and filled layout, 219.5 x 156.6 um (`runs/2026-12-25-signoff-first.rst`).
+Routed and filled layout after the ECO, 219.5 x 156.6 um (`runs/2026-12-25-signoff-eco.rst`).
 Red: alignment RAMs; green: lane history and tap register files; blue:
 detector register files.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen, and the full design at
-three lanes runs through every stage to a routed, filled GDS. The first whole
-`signoff run` (both modes, on the layout that the flow of commit `6ed5002`
-built) gave **SIGNOFF FAIL**: setup misses by 25.1 ps at
-SS on 74 endpoints, one scan input misses hold by 3.5 ps at FF, about 100
-clock gate test-enable pins exceed the slew limit, and the run had no
-recorded figures to compare with yet (`runs/signoff.csv`). The other 26
-checks passed, among them gatesim, equiv, rtl, crossings, routing, drc, lvs,
-power, ir, clocks and sdc; `runs/2026-12-25-signoff-first.rst` has the whole
-list.
+three lanes runs through every stage to a routed, filled GDS, with an ECO
+stage on the routed database. `make signoff` ran in a clean checkout of
+commit `7f2fd59` (`runs/2026-12-25-signoff-eco.rst`), and the whole
+`signoff run` in both modes gave **SIGNOFF FAIL**: setup misses by 44.6 ps
+at SS on 46 endpoints, 10 clock gate test-enable pins exceed the slew limit
+at SS (both listed as pending, so open), and the record check failed
+because setup moved by more than 2% of the period. Hold now passes at every
+corner. The other 26 checks passed, among them gatesim, equiv, rtl,
+crossings, routing, drc, lvs, power, ir, clocks and sdc.
 
 RTL freeze: the RTL is frozen as of commit `6ed5002`, with the outline fixed at
 215.190 x 152.280 um of core (219.510 x 156.600 um die, 1.40:1, 54.0% at the
@@ -37,43 +37,42 @@ failing test, named in its commit.
 Closed: the specification, interface, integration notes and design review
 (`doc/`); the bit-accurate model and its vectors; the RTL of every unit; the
 testbench; constraints for `func` and `shift`; synthesis, scan, floorplan,
-power grid, placement, clock trees, routing, fill, GDS and the hand-off
-views; the project's own checks (scan shift, four-state reset, clock
-insertion and skew, SLVT share, gated flops, views); CI (`make ci`).
+power grid, placement, clock trees, routing, the ECO stage, fill, GDS and
+the hand-off views; the project's own checks; `make signoff` from a clean
+checkout; CI (`make ci`).
 
-Open: the timing and slew misses above (an ECO stage is the next step);
-idle and frozen power on the routed netlist, whose gate-level build stops
-Verilator with an internal error (the last measurement, on the first clock
-tree's netlist, gave 5.6% and 77.4%: frozen misses 70%); the drop check at
-1.25 times full load, which takes that run's activity; the size against the
-50,000-instance estimate (`runs/2026-12-24-lane-count.rst`); `make signoff`
-has run stage by stage in the working tree, not yet in one piece from a
-clean checkout. `signoff/pending` lists the misses.
+Open: setup and the ten slew misses. The ECO's repair closed both on the
+routed wires (+5.1 ps), but the stage then routes every net again, which
+moved the critical paths (`runs/2026-12-25-eco.rst`); a second repair on
+the new extraction with a route that keeps unchanged wires is the next
+step. Frozen power misses 70% because the MAC multipliers keep running while
+frozen. The size stands against the 50,000-instance estimate
+(`runs/2026-12-24-lane-count.rst`). `signoff/pending` lists the misses.
 
-Figures below come from the build of commit `6ed5002` (layout, views, the
-sign-off run and the own checks) unless the row names another run;
+Figures below come from the clean build of commit `7f2fd59` (layout, views,
+the sign-off run and the own checks) unless the row names another run;
 `runs/runs.rst` lists every run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, SS 0.63 V 100 C, 5% OCV | not negative | -25.1 ps (74 of 21,891 endpoints, TNS -618.7 ps), extracted | `runs/2026-12-25-signoff-first.rst` |
-| hold slack, SS and FF | not negative | -3.5 ps at FF on one path from `scan_in[0]`; every register-to-register path meets | `runs/2026-12-25-signoff-first.rst` |
-| clock skew | at most 80 ps | `clk` 58.5 / 46.5 / 40.9 ps, `aclk` 21.4 / 17.2 / 15.5 ps at SS / TT / FF, extracted | `scripts/clock_tree.tcl`, `runs/2026-12-25-signoff-first.rst` |
-| insertion delay, `clk` / `aclk` | at most 350 / 420 ps | 325.4 / 301.3 ps at SS (latest sink), 256.3 / 234.1 ps at TT, extracted | `scripts/clock_tree.tcl`, `runs/2026-12-25-signoff-first.rst` |
-| SLVT share | at most 35% | 2.1% of logic cells, 1.3% of all instances | `scripts/cell_mix.py` on the final layout |
-| flops behind clock gates | at least 85% | 90.3% (9,459 of 10,472) | `scripts/gated_flops.py` on the final layout |
-| idle power / full load | at most 15% | not measured on the routed netlist (Verilator internal error); 5.6% on the first clock tree's netlist, placement parasitics | `runs/2026-12-25-signoff-first.rst` |
-| frozen power / full load | at most 70% | not measured on the routed netlist; 77.4% on the first clock tree's netlist (miss) | `runs/2026-12-25-signoff-first.rst` |
-| static IR drop per rail, 1.25 x full load | at most 3% | sign-off's drop check passes its 2.4% limit at workload power (3% / 1.25); the project's own run at 1.25 x did not run | `runs/2026-12-25-signoff-first.rst` |
+| setup slack, SS 0.63 V 100 C, 5% OCV | not negative | -44.6 ps (46 of 21,891 endpoints, TNS -643.4 ps), extracted; -25.1 ps before the ECO | `runs/2026-12-25-signoff-eco.rst`, `runs/2026-12-25-eco.rst` |
+| hold slack, SS and FF | not negative | +27.7 ps at SS, +5.5 ps at FF | `runs/2026-12-25-signoff-eco.rst` |
+| clock skew | at most 80 ps | `clk` 57.8 / 46.1 / 40.5 ps, `aclk` 21.7 / 17.4 / 15.8 ps at SS / TT / FF, extracted | `scripts/clock_tree.tcl`, `runs/2026-12-25-signoff-eco.rst` |
+| insertion delay, `clk` / `aclk` | at most 350 / 420 ps | 326.1 / 301.8 ps at SS (latest sink), 257.2 / 234.5 ps at TT, extracted | `scripts/clock_tree.tcl`, `runs/2026-12-25-signoff-eco.rst` |
+| SLVT share | at most 35% | 2.1% of logic cells, 1.3% of all instances | `scripts/cell_mix.py`, `runs/2026-12-25-signoff-eco.rst` |
+| flops behind clock gates | at least 85% | 90.3% (9,459 of 10,472) | `scripts/gated_flops.py`, `runs/2026-12-25-signoff-eco.rst` |
+| idle power / full load | at most 15% | 8.9% on the routed netlist of the first sign-off layout (`6ed5002`), extracted, TT | `scripts/power_runs.py`, `runs/2026-12-25-signoff-eco.rst` |
+| frozen power / full load | at most 70% | 79.1% on the routed netlist of the first sign-off layout (`6ed5002`), extracted, TT (miss) | `scripts/power_runs.py`, `runs/2026-12-25-signoff-eco.rst` |
+| static IR drop per rail, 1.25 x full load | at most 3% | VDD 0.85%, VSS 0.72% on the first sign-off layout (`6ed5002`) with its routed netlist's activity | `scripts/ir_drop.tcl`, `runs/2026-12-25-signoff-eco.rst` |
 | throughput | one uplink sample every 32 cycles | 32.000 cycles per sample | `runs/2026-12-24-bench-mutants.rst` |
 | uplink latency | at most 5 cycles | 3 cycles | `runs/2026-12-24-bench-mutants.rst` |
 | accumulate | one cycle | one 4:2 level in the carry-save loop | RTL (`pimc_lane`) |
 | no macro enabled while idle, no tap write while frozen | never | held in every testbench run | `runs/2026-12-24-bench-mutants.rst` |
-| outline and utilization | 1.4:1 at 54% | 219.51 x 156.60 um, 54.0% at the floorplan, 57.9% after routing | `scripts/check_floorplan.py`, `scripts/cell_mix.py` |
-| size | about 50,000 instances (estimate) | 119,995 synthesized cells, 127,134 logic cells after routing | `runs/2026-12-24-lane-count.rst` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical | `runs/2026-12-25-signoff-first.rst` |
+| outline and utilization | 1.4:1 at 54% | 219.51 x 156.60 um, 54.0% at the floorplan, 57.9% after the ECO and fill | `scripts/check_floorplan.py`, `scripts/cell_mix.py` |
+| size | about 50,000 instances (estimate) | 119,995 synthesized cells, 127,225 logic cells after the ECO | `runs/2026-12-24-lane-count.rst`, `runs/2026-12-25-signoff-eco.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: record; slack and electrical open | `runs/2026-12-25-signoff-eco.rst` |
 
 ## Layout of the repository
 
