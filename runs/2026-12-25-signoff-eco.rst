@@ -61,7 +61,8 @@ slew misses, and lost 19.5 ps of setup through the second detailed route.
 Own checks
 ----------
 
-The own checks ran beside the command, on the same layout:
+The own checks ran beside the command, on the same layout, and the summary
+ended ``own checks: all passed or pending``:
 
 =============  ======  ==================================================
 check          result  figures
@@ -71,7 +72,15 @@ four_state     PASS    no control output unknown after reset
 clock_tree     PASS    clk 326.1 ps latest sink, 57.8 ps skew at SS; aclk 301.8 ps, 21.7 ps
 cell_mix       PASS    SLVT 2.1% of logic cells, 57.9% utilization
 gated_flops    PASS    9,459 of 10,472 flops (90.3%)
+power_runs     FAIL    full load 55.68 mW of standard cells, idle 8.9%, frozen 79.1% (limit 70%, pending)
+ir_drop        PASS    1.25 times full load: VDD 0.85% (5.92 mV), VSS 0.72% (5.05 mV)
+check_views    PASS    LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC agree
 =============  ======  ==================================================
+
+The power runs took about 70 minutes here (the gate-level build 20, the traced
+windows 34, two at a time), with 99.2% of pins annotated from the
+simulation. They give the same figures as on the first sign-off layout to
+within 0.01 mW, since the ECO changed 161 of 127,225 cells.
 
 Power runs and drop on the first sign-off layout
 ------------------------------------------------

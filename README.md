@@ -63,9 +63,9 @@ the sign-off run and the own checks) unless the row names another run;
 | insertion delay, `clk` / `aclk` | at most 350 / 420 ps | 326.1 / 301.8 ps at SS (latest sink), 257.2 / 234.5 ps at TT, extracted | `scripts/clock_tree.tcl`, `runs/2026-12-25-signoff-eco.rst` |
 | SLVT share | at most 35% | 2.1% of logic cells, 1.3% of all instances | `scripts/cell_mix.py`, `runs/2026-12-25-signoff-eco.rst` |
 | flops behind clock gates | at least 85% | 90.3% (9,459 of 10,472) | `scripts/gated_flops.py`, `runs/2026-12-25-signoff-eco.rst` |
-| idle power / full load | at most 15% | 8.9% on the routed netlist of the first sign-off layout (`6ed5002`), extracted, TT | `scripts/power_runs.py`, `runs/2026-12-25-signoff-eco.rst` |
-| frozen power / full load | at most 70% | 79.1% on the routed netlist of the first sign-off layout (`6ed5002`), extracted, TT (miss) | `scripts/power_runs.py`, `runs/2026-12-25-signoff-eco.rst` |
-| static IR drop per rail, 1.25 x full load | at most 3% | VDD 0.85%, VSS 0.72% on the first sign-off layout (`6ed5002`) with its routed netlist's activity | `scripts/ir_drop.tcl`, `runs/2026-12-25-signoff-eco.rst` |
+| idle power / full load | at most 15% | 8.9% (4.97 of 55.68 mW, standard cells, TT, extracted, on the routed netlist) | `scripts/power_runs.py`, `runs/2026-12-25-signoff-eco.rst` |
+| frozen power / full load | at most 70% | 79.1% (44.04 of 55.68 mW, as for idle): miss | `scripts/power_runs.py`, `runs/2026-12-25-signoff-eco.rst` |
+| static IR drop per rail, 1.25 x full load | at most 3% | VDD 0.85% (5.92 mV), VSS 0.72% (5.05 mV), with the workload run's activity on the routed netlist | `scripts/ir_drop.tcl`, `runs/2026-12-25-signoff-eco.rst` |
 | throughput | one uplink sample every 32 cycles | 32.000 cycles per sample | `runs/2026-12-24-bench-mutants.rst` |
 | uplink latency | at most 5 cycles | 3 cycles | `runs/2026-12-24-bench-mutants.rst` |
 | accumulate | one cycle | one 4:2 level in the carry-save loop | RTL (`pimc_lane`) |
