@@ -25,7 +25,8 @@ commit `7f2fd59` (`runs/2026-12-25-signoff-eco.rst`), and the whole
 `signoff run` in both modes gave **SIGNOFF FAIL**: setup misses by 44.6 ps
 at SS on 46 endpoints, 10 clock gate test-enable pins exceed the slew limit
 at SS (both listed as pending, so open), and the record check failed
-because setup moved by more than 2% of the period. Hold now passes at every
+because setup moved by more than 2% of the period (the new figures are now
+in `runs/signoff.csv`). Hold now passes at every
 corner. The other 26 checks passed, among them gatesim, equiv, rtl,
 crossings, routing, drc, lvs, power, ir, clocks and sdc.
 
