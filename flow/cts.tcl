@@ -227,6 +227,42 @@ proc gate_sinks {gate} {
     return $sinks
 }
 
+# A clone for one macro clock pin
+# The clone stands beside the pin and drives it alone, so the macro is
+# clocked at the depth of the gates' outputs. Hung on a buffer
+# below a leaf net instead, the macros were the latest sinks of the tree
+# (346.5 ps at SS against 322.8 ps for the latest register, 89.0 ps of skew;
+# runs/2026-12-26-cts-macro-gates.rst). Its clock pins are joined to the
+# clone's net once the tree is built. An ICGx2 took about 70 ps to drive
+# one macro clock pin at SS, an ICGx5 about 45 ps. One clone driving both
+# clock pins of a register file left 86.5 ps of slew at SS on the far one.
+# The clones for registers below take the same ICGx5, and the first gate of
+# each family stays an ICGx2.
+set clone_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+proc macro_clone {gate family macro x y index} {
+    set block [ord::get_db_block]
+    if {$index == 0} {
+        set clone $gate
+        set net $family
+        $clone swapMaster $::clone_gate_master
+    } else {
+        set name [$gate getName]_macro$index
+        set clone [odb::dbInst_create $block $::clone_gate_master $name]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+    }
+    $clone setLocation [expr {int($x)}] [expr {int($y)}]
+    $clone setPlacementStatus PLACED
+    set test_enable [$clone findITerm SE]
+    $test_enable disconnect
+    $test_enable connect [scan_enable_net $x $y]
+    dict set ::macro_gate_nets [list $macro [$family getName]] $net
+}
+
 proc split_gate {gate} {
     set block [ord::get_db_block]
     set family [[$gate findITerm GCLK] getNet]
@@ -236,14 +272,22 @@ proc split_gate {gate} {
         lassign [[$iterm getInst] getLocation] x y
         lappend points [list $x $y $iterm]
     }
-    if {![llength $points]} {
-        # a gate that clocks only macros goes beside them
-        if {[dict exists $::macro_points [$family getName]]} {
-            lassign [lindex [dict get $::macro_points [$family getName]] 0] x y
-            $gate setLocation [expr {int($x)}] [expr {int($y)}]
-            $gate setPlacementStatus PLACED
+    # one clone for each macro clock pin that the gate clocks, the gate
+    # itself for the first when it clocks nothing else
+    set macro_index [expr {[llength $points] ? 1 : 0}]
+    set added 0
+    if {[dict exists $::macro_points [$family getName]]} {
+        foreach {macro location} [dict get $::macro_points [$family getName]] {
+            lassign $location x y
+            macro_clone $gate $family $macro $x $y $macro_index
+            if {$macro_index} {
+                incr added
+            }
+            incr macro_index
         }
-        return 0
+    }
+    if {![llength $points]} {
+        return $added
     }
     lassign [sink_groups $points] centres members
     set index 0
@@ -253,7 +297,7 @@ proc split_gate {gate} {
             set clone $gate
         } else {
             set name [$gate getName]_clone$index
-            set clone [odb::dbInst_create $block [$gate getMaster] $name]
+            set clone [odb::dbInst_create $block $::clone_gate_master $name]
             foreach pin {CLK ENA SE} {
                 [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
@@ -274,15 +318,22 @@ proc split_gate {gate} {
         $test_enable connect [scan_enable_net $cx $cy]
         incr index
     }
-    return [expr {$index - 1}]
+    return [expr {$index - 1 + $added}]
 }
 
+# the macro clock pins, by the gate net that clocked them, each with a place
+# just outside the macro's edge beside it
 set macro_points {}
 foreach macro_clock $macro_clocks {
     lassign $macro_clock iterm net
+    set macro [$iterm getInst]
     lassign [$iterm getAvgXY] found pin_x pin_y
-    dict lappend macro_points [$net getName] [list $pin_x $pin_y]
+    set macro_box [$macro getBBox]
+    set side [expr {2 * $pin_x > [$macro_box xMin] + [$macro_box xMax] ? 1500 : -3000}]
+    dict set macro_points [$net getName] [$macro getName]/[[$iterm getMTerm] getName] \
+        [list [expr {$pin_x + $side}] $pin_y]
 }
+set macro_gate_nets {}
 set clone_nets {}
 set gates {}
 foreach inst [$block getInsts] {
@@ -296,21 +347,172 @@ foreach gate $gates {
 }
 puts [format "cts: %d gates, %d clones added" [llength $gates] $clones]
 
+# scan_en nets split by location
+# The placement estimate gave the scan_en nets about 150 ps of slew at SS,
+# but a buffer driving 78 SE pins in 13 x 11 um read 340 ps once routed and
+# extracted, above the 320 ps limit, where the estimate gave it 104 ps and
+# repair on extracted parasitics found nothing to do
+# (runs/2026-12-26-scan-enable-split.rst). So every net of the scan_en
+# tree with more than $limit loads has its loads grouped by location, each
+# group on a buffer of its own at the group's centre.
+proc scan_enable_groups {points limit} {
+    set count [llength $points]
+    set groups [expr {int(ceil($count / (0.75 * $limit)))}]
+    set ordered [lsort -integer -index 1 [lsort -integer -index 0 $points]]
+    set centres {}
+    for {set group 0} {$group < $groups} {incr group} {
+        lappend centres [lrange [lindex $ordered [expr {$group * $count / $groups}]] 0 1]
+    }
+    for {set pass 0} {$pass < 15} {incr pass} {
+        set members [lrepeat [llength $centres] {}]
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance inf
+            set index 0
+            foreach centre $centres {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            lset members $best [concat [lindex $members $best] [list $point]]
+        }
+        set centres {}
+        set kept {}
+        foreach group_points $members {
+            if {![llength $group_points]} {
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach point $group_points {
+                incr sum_x [lindex $point 0]
+                incr sum_y [lindex $point 1]
+            }
+            lappend centres [list [expr {$sum_x / [llength $group_points]}] \
+                [expr {$sum_y / [llength $group_points]}]]
+            lappend kept $group_points
+        }
+        set members $kept
+    }
+    return [list $centres $members]
+}
+
+proc split_scan_enable_nets {limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::scan_enable_cell]
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    set split 0
+    set added 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+            lassign [$inst getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+        if {[llength $loads] <= $limit || [$net getName] eq "scan_en"} {
+            continue
+        }
+        lassign [scan_enable_groups $loads $limit] centres members
+        foreach centre $centres group_points $members {
+            set name scan_en_split_$added
+            set buffer [odb::dbInst_create $block $master $name]
+            set group_net [odb::dbNet_create $block ${name}_net]
+            foreach point $group_points {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $group_net
+            $buffer setLocation {*}$centre
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
+        incr split
+    }
+    puts "scan_enable: $split nets over $limit loads split, $added buffers added"
+}
+
+split_scan_enable_nets 24
+
 # clock tree
 # The tree builder puts the gates on a tree of their own and clusters them in
 # fours by default, which made that tree six buffers deep, so they are
 # clustered by 16 within 30 um.
 unset_dont_use [list $clock_buffer_cell $strong_buffer_cell]
 estimate_parasitics -placement
+set macro_gates {}
+dict for {key net} $macro_gate_nets {
+    dict set macro_gates [[[$net getFirstOutput] getInst] getName] 1
+}
+set gate_clocks {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set gate_clocks [$inst getName] [[[$inst findITerm CLK] getNet] getName]
+    }
+}
 clock_tree_synthesis -root_buf $clock_buffer_cell -buf_list $clock_buffer_cell \
     -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 30 \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# macro clones onto the gates' tree
+# The tree builder takes a gate with nothing on its output for no sink and
+# leaves it on the clock's root net, so each macro clone is joined to the
+# tree net of the nearest other gate on the same clock.
+foreach name [dict keys $macro_gates] {
+    set clone [$block findInst $name]
+    set root_net [dict get $gate_clocks $name]
+    lassign [$clone getLocation] x y
+    set nearest ""
+    dict for {other clock} $gate_clocks {
+        if {$clock ne $root_net || [dict exists $macro_gates $other]} {
+            continue
+        }
+        set gate [$block findInst $other]
+        if {$gate eq "NULL"} {
+            continue
+        }
+        set net [[$gate findITerm CLK] getNet]
+        if {[$net getName] eq $root_net} {
+            continue
+        }
+        lassign [$gate getLocation] gate_x gate_y
+        set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        puts "cts: $name left on [[[$clone findITerm CLK] getNet] getName]"
+        continue
+    }
+    [$clone findITerm CLK] disconnect
+    [$clone findITerm CLK] connect $nearest
+    puts [format "cts: %s clocked from %s, %.1f um away" $name [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+}
+
 # macros onto the register tree
-# Each macro clock pin goes below its own gate, on a buffer of its own beside
-# the macro. That buffer is driven from the same net as the leaf buffer
-# nearest to the pin, so that the macro is clocked with those registers
-# without loading their leaf net.
+# A macro clock pin below a gate joins that gate's clone beside the macro.
+# Any other goes on a buffer of its own beside the macro, driven from the
+# same net as the leaf buffer nearest to the pin, so that the macro is
+# clocked with those registers without loading their leaf net.
 proc leaf_drivers {net} {
     set drivers {}
     set pending [list $net]
@@ -353,6 +555,12 @@ set clock_buffer [$db findMaster $clock_buffer_cell]
 set macro_buffers {}
 foreach macro_clock $macro_clocks {
     lassign $macro_clock iterm net
+    set key [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$net getName]]
+    if {[dict exists $macro_gate_nets $key]} {
+        $iterm connect [dict get $macro_gate_nets $key]
+        puts [format "cts: %s/%s on a clone of its gate" [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        continue
+    }
     lassign [$iterm getAvgXY] found pin_x pin_y
     set family [list $net]
     if {[dict exists $clone_nets [$net getName]]} {
