@@ -148,17 +148,15 @@ $(BUILD)/routed.odb: $(BUILD)/route.inputs $(LIB_DIR)/views $(FAST_LIB_DIR)/view
 
 route: $(BUILD)/routed.odb
 
-# repair on extracted parasitics of the routed layout, and the nets of the
-# changed cells routed again
+# repair on extracted parasitics of the routed layout, with only the nets of
+# the changed cells routed again, in up to two passes
 $(BUILD)/eco.inputs: $(BUILD)/routed.odb $(SDC) flow/corners.tcl flow/extract.tcl flow/eco.tcl FORCE
 	$(checksums)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs $(LIB_DIR)/views $(FAST_LIB_DIR)/views
 	@mkdir -p $(BUILD)/reports
-	$(call run_stage,extract,EXTRACT_DB=$(BUILD)/routed.odb EXTRACT_SPEF=$(BUILD)/reports/routed.spef \
-		$(OPENROAD) flow/extract.tcl)
 	$(call run_stage,eco,ECO_LOG=$(LOGS)/eco.log $(OPENROAD) flow/eco.tcl)
-	@grep -E "^eco |^worst slack|^tns|^\[INFO DRT-0199\]|^Design area" $(LOGS)/eco.log
+	@grep -E "^eco|^worst slack|^tns|^\[INFO DRT-0199\]|^Design area" $(LOGS)/eco.log
 
 eco: $(BUILD)/eco.odb
 

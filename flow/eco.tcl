@@ -1,17 +1,71 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(OUT)
-read_db $out/routed.odb
-source [file dirname [info script]]/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
 set reports $out/reports
 file mkdir $reports
-set block [ord::get_db_block]
+set flow [file dirname [info script]]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "passes"}]
+set passes 2
 
-proc report_corners {stage} {
-    puts "$stage"
+# repair passes
+# Every step runs in an OpenROAD session of its own. Extraction in the
+# routing session reads wires without the router's patches, and a detailed
+# route started again in the session where it stopped keeps the stopped
+# route's violation markers, which no later iteration can clear.
+if {$step eq "passes"} {
+    set openroad [list openroad -exit -no_init -no_splash -threads $::env(FLOW_THREADS)]
+    proc session {settings script} {
+        exec env {*}$settings {*}$::openroad $script >@ stdout 2>@ stderr
+    }
+
+    set db $out/routed.odb
+    for {set pass 1} {1} {incr pass} {
+        set spef $reports/eco_[expr {$pass - 1}].spef
+        session [list EXTRACT_DB=$db EXTRACT_SPEF=$spef] $flow/extract.tcl
+        set placed $out/eco_${pass}_placed.odb
+        file delete -force $placed
+        session [list ECO_STEP=repair ECO_PASS=$pass ECO_DB=$db ECO_SPEF=$spef] $flow/eco.tcl
+        if {![file exists $placed]} {
+            break
+        }
+
+        # A route that stops on a pin without access point (DRT-1231) has
+        # those pins' nets stripped and starts again in a new session.
+        for {set attempt 1} {1} {incr attempt} {
+            if {![catch {session [list ECO_STEP=route ECO_PASS=$pass] $flow/eco.tcl}]} {
+                break
+            }
+            if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 2 || $attempt == 6} {
+                error "eco: detailed route of pass $pass failed"
+            }
+            puts "eco: pass $pass route attempt $attempt stopped on DRT-1231"
+        }
+        set db $out/eco_$pass.odb
+    }
+    puts "eco end: [expr {$pass - 1}] passes"
+    file copy -force $db $out/eco.odb
+    file copy -force $spef $reports/eco.spef
+    exit
+}
+
+# repair
+# Nets that repair changes take placement parasitics, the others keep the
+# extracted ones. Global-route parasitics fail here (RSZ-0074) once the
+# guides come from an incremental global route.
+if {$step eq "repair"} {
+    set pass $::env(ECO_PASS)
+    read_db $::env(ECO_DB)
+    source $flow/corners.tcl
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set block [ord::get_db_block]
+
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    puts "eco pass $pass start"
     foreach corner {slow fast} {
         report_checks -path_delay min_max -corner $corner -format end -group_path_count 1
     }
@@ -19,84 +73,144 @@ proc report_corners {stage} {
     report_worst_slack -min -digits 1
     report_tns -digits 1
     report_check_types -max_slew -max_capacitance -violators
-}
-
-# extracted parasitics of the routed layout
-foreach corner {slow fast} {
-    read_spef -corner $corner $reports/routed.spef
-}
-report_corners "eco start"
-
-# repair
-# The clock gate clones made before the tree hang their test enables on the
-# scan_en buffers of placement, so scan_en is freed for the electrical repair.
-# It stays free for hold, so that the shift paths into SI are repaired too.
-# SDFH flops may be resized here, since a single SDFHx1 drove 21 fF at the
-# head of the worst path.
-foreach inst [$block getInsts] {
-    set placed([$inst getName]) [[$inst getMaster] getName]
-}
-# the session starts with every cell allowed, and repair_design took the
-# HB1xp67 delay cells as wire buffers on the worst paths
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL* *_ASAP7_75t_SL}
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 15 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
-repair_timing -setup -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -max_passes 10000 \
-    -setup_margin 5 -max_utilization 72
-set_dont_use *_ASAP7_75t_SL
-unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -max_utilization 72
-set_case_analysis 0 [get_ports scan_en]
-
-# only new and resized cells move in legalisation
-set kept {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists placed($name)] && $placed($name) eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend kept $inst
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts "eco pass $pass start: setup violations [sta::endpoint_violation_count max],\
+        hold violations [sta::endpoint_violation_count min], slew violations $slews,\
+        capacitance violations $caps"
+    if {$pass > $passes || ([sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
+        && $slews == 0 && $caps == 0)} {
+        exit
     }
-}
-detailed_placement
-foreach inst $kept {
-    $inst setPlacementStatus PLACED
-}
-puts "eco: [llength $kept] cells held in place"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Every signal wire is routed again on the guides. An incremental route that
-# kept the wires of unchanged nets stopped at 1,199 violations between
-# rerouted and kept wires.
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach inst [$block getInsts] {
+        set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        set connected([$net getName]) [lsort $pins]
+    }
+
+    # The clock gate clones made before the tree hang their test enables on
+    # the scan_en buffers of placement, so scan_en is freed for the
+    # electrical repair. It stays free for hold, so that the shift paths
+    # into SI are repaired too. SDFH flops may be resized here, since a
+    # single SDFHx1 drove 21 fF at the head of the worst path.
+    # A changed net loses its extracted parasitics to an estimate that reads
+    # 10 to 15 ps faster on a critical path, so setup is repaired to a 15 ps
+    # margin, and pin swaps, whose gain was that estimate alone, are left
+    # out, as is buffer removal.
+    # No incremental global route is kept open here: resizing a cell under
+    # one stopped repair with GRT-0703 on this layout. The route session
+    # routes globally instead.
+    # The session starts with every cell allowed, and repair_design took the
+    # HB1xp67 delay cells as wire buffers on the worst paths of an earlier
+    # ECO, so the weak and delay cells are barred first.
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL* *_ASAP7_75t_SL}
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 15 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    unset_dont_use *_ASAP7_75t_SL
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
+    repair_timing -setup -sequence "vt_swap,sizeup,buffer" -max_passes 10000 \
+        -setup_margin 15 -max_utilization 72
+    set_dont_use *_ASAP7_75t_SL
+    unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -max_utilization 72
+    set_case_analysis 0 [get_ports scan_en]
+
+    # only new and resized cells move in legalisation
+    set kept {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists placed($name)] && [lindex $placed($name) 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend kept $inst
+        }
+    }
+    detailed_placement
+    foreach inst $kept {
+        $inst setPlacementStatus PLACED
+    }
+
+    # wires of every net on a new, resized or moved cell, and of every net
+    # whose pins changed
+    set changed 0
+    array set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists placed($name)]
+            && $placed($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                set touched([$net getName]) $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        if {![info exists connected([$net getName])] || $connected([$net getName]) ne [lsort $pins]} {
+            set touched([$net getName]) $net
+        }
+    }
+    set destroyed 0
+    foreach name [array names touched] {
+        if {[$touched($name) getWire] ne "NULL"} {
+            odb::dbWire_destroy [$touched($name) getWire]
+            incr destroyed
+        }
+    }
+    puts "eco pass $pass: $changed cells new, resized or moved, [array size touched] nets touched,\
+        $destroyed wires destroyed"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    if {$changed == 0 && [array size touched] == 0} {
+        exit
+    }
+    write_db $out/eco_${pass}_placed.odb
+    exit
 }
-write_db $out/eco_placed.odb
 
 # detailed route
-# A route can stop on a pin whose access points all lie outside the worklet
-# that routes its net (DRT-1231). The wires of each such pin's net are
-# destroyed and the route starts again.
+# Unchanged nets keep their wires. The route can stop on a pin whose access
+# points all lie outside the worklet that routes its net (DRT-1231): the
+# wires of each such pin's net are destroyed for the next session.
+set pass $::env(ECO_PASS)
+read_db $out/eco_${pass}_placed.odb
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set block [ord::get_db_block]
+
+# guides for the nets without wires
+# The router keeps the wires of the other nets and routes these on guides
+# from a global route of the whole layout, made in each attempt's session.
+global_route -congestion_report_file $reports/eco_${pass}_congestion.rpt
 set log $::env(ECO_LOG)
-file delete -force $reports/eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-    set offset [file size $log]
-    if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \
-        -droute_end_iter 64} message]} {
-        break
-    }
+set offset [file size $log]
+set drc $reports/eco_${pass}_drc.rpt
+file delete -force $drc
+if {[catch {detailed_route -output_drc $drc -verbose 1 -drc_report_iter_step 5 -droute_end_iter 64} message]} {
     set handle [open $log]
     seek $handle $offset
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
     close $handle
-    if {$pins eq "" || $attempt == 6} {
+    if {$pins eq ""} {
         error "eco: detailed route stopped: $message"
     }
     foreach {match pin} $pins {
@@ -106,15 +220,17 @@ for {set attempt 1} {1} {incr attempt} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        puts "eco: attempt $attempt stopped at $pin, wires of [$net getName] destroyed"
+        puts "eco: pass $pass stopped at $pin, wires of [$net getName] destroyed"
     }
+    write_db $out/eco_${pass}_placed.odb
+    exit 2
 }
 if {![design_is_routed]} {
     error "eco: unrouted nets remain"
 }
 set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set handle [open $reports/eco_drc.rpt]
+if {[file exists $drc]} {
+    set handle [open $drc]
     set violations [regexp -all {violation type} [read $handle]]
     close $handle
 }
@@ -124,14 +240,5 @@ if {$violations > 0} {
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
-write_db $out/eco.odb
-
-# timing of the repaired layout, extracted again once the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $reports/eco.spef
-}
-report_corners "eco end"
+write_db $out/eco_$pass.odb
 report_design_area
