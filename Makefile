@@ -403,10 +403,12 @@ check-views-fails: $(VIEW_FILES)
 
 # sign-off: the command, with the project's own checks beside it
 OWN_CHECKS := scan-shift four-state clock-tree cell-mix gated-flops power-runs ir-drop views
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this whole run
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds $(VIEW_FILES)
 	@status=0; rm -f $(CHECKS)/*.log; \
 		$(MAKE) -k $(addprefix check-,$(OWN_CHECKS)) > $(BUILD)/own_checks.out 2>&1 & checks=$$!; \
-		signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+		signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 		wait $$checks; cat $(BUILD)/own_checks.out; \
 		$(PYTHON) scripts/own_checks.py $(CHECKS) signoff/pending || status=1; \
 		exit $$status
