@@ -54,18 +54,27 @@ has been made on the result yet:
 - The power runs now use full-scale carriers, and the frozen run is the
   full-load traffic with adaptation frozen (specification, power runs).
 
-Open: the whole sign-off run on the changed RTL and flow, then the ECO
-stage on its routed database. On the changed RTL with timing-driven
-placement the tree met setup (+7.1 ps) and hold (+8.7 ps) on the placement
-estimate, but `clk` skew read 89.0 ps at SS against 80 ps: the latest sinks
-are the memories' clock pins (346.5 ps at the detector's working RAM, each
-macro on a buffer of its own below a leaf net) and the earliest registers
-sit at 257.5 ps, so the macros' clock buffers are the next change to the
-tree. The
-ECO stage is still the one that routes every signal wire again
-(`runs/2026-12-25-eco.rst`). Frozen power misses 70% after three attempts;
-the MAC, its accumulator and their clock tree run in both states and take
-47% of full load. `signoff/pending` lists the misses.
+Since then, on the changed RTL with timing-driven placement:
+
+- Clock tree (`b05e6c2`): each memory clock pin is driven by an ICGx5 clone
+  of its gate beside it, where it had hung on a buffer below a leaf net and
+  was the latest sink. `clk` skew at SS went from 89.0 to 57.5 ps and the
+  latest sink from 346.5 to 322.7 ps, with setup +27.3 ps and hold +8.6 ps
+  after repair, on placement parasitics
+  (`runs/2026-12-26-cts-macro-gates.rst`). Every `scan_en` net of more than
+  24 loads is split by location, since a 78-load net read 340.8 ps of slew
+  once extracted against its estimate of 104 ps
+  (`runs/2026-12-26-scan-enable-split.rst`).
+- ECO (`d63f36d`): repair on the extraction, then only the changed nets are
+  routed again and every other wire is kept. On the routed layout of the
+  tree before the memory clones it took setup from +6.5 to +15.7 ps and hold
+  from -12.1 to +8.0 ps with 21 cells and 27 rerouted nets, in 40 minutes
+  (`runs/2026-12-26-eco-incremental.rst`).
+
+Open: the routed layout of this tree, its ECO and the whole sign-off run on
+them. Frozen power misses 70% after three attempts; the MAC, its
+accumulator and their clock tree run in both states and take 47% of full
+load. `signoff/pending` lists the misses.
 
 Closed: the specification, interface, integration notes and design review
 (`doc/`); the bit-accurate model and its vectors; the RTL of every unit; the
