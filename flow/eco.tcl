@@ -42,7 +42,10 @@ if {$step eq "passes"} {
         set db $out/eco_$pass.odb
     }
     puts "eco end: [expr {$pass - 1}] passes"
+    # a copy keeps the routed database's date, which is older than the
+    # stage's inputs when no pass was needed
     file copy -force $db $out/eco.odb
+    file mtime $out/eco.odb [clock seconds]
     file copy -force $spef $reports/eco.spef
     exit
 }
