@@ -17,3 +17,9 @@ module ICGx2_ASAP7_75t_SL (input wire CLK, input wire ENA, input wire SE, output
   always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
   assign GCLK = CLK & enabled;
 endmodule
+
+module ICGx5_ASAP7_75t_SL (input wire CLK, input wire ENA, input wire SE, output wire GCLK);
+  reg enabled;
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
