@@ -200,7 +200,9 @@ runs-final: $(BUILD)/final.odb
 VIEWS := $(BUILD)/views
 TYPICAL_LIB_DIR := $(BUILD)/lib_typical
 TYPICAL_CELL_LIBS := $(wildcard $(NLDM)/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2[0-2]*.lib*)
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef _slow.lib _typical.lib _fast.lib .spef .v .sdc)
+VIEW_DATA := $(addprefix $(VIEWS)/$(TOP),.lef _slow.lib _typical.lib _fast.lib .spef .v _func.sdc _shift.sdc)
+VIEW_MANIFEST := $(VIEWS)/$(TOP).manifest
+VIEW_FILES := $(VIEW_DATA) $(VIEW_MANIFEST)
 export TYPICAL_LIB_DIR
 
 $(TYPICAL_LIB_DIR)/views: $(TYPICAL_CELL_LIBS)
@@ -209,13 +211,19 @@ $(TYPICAL_LIB_DIR)/views: $(TYPICAL_CELL_LIBS)
 		*.gz) zcat $$lib > $(TYPICAL_LIB_DIR)/$$(basename $$lib .gz) ;; *) cp $$lib $(TYPICAL_LIB_DIR)/ ;; esac; done
 	@touch $@
 
-# write_timing_model counts the port drivers into every arc, so the models
-# are written from a copy of the constraints without them
-$(BUILD)/$(TOP)_model.sdc: $(SDC)
+# write_timing_model counts the port drivers into every arc. It also sets
+# the output loads aside only after the parasitics have been reduced with
+# them, which put the block's own 10 fF into every output arc (up to 36 ps
+# at SS, runs/2026-12-26-handoff-views.rst). The models are written from a
+# copy of the constraints without either.
+$(BUILD)/$(TOP)_model.sdc: $(SDC) FORCE
 	@mkdir -p $(@D)
 	@test "$$(grep -c '^set_driving_cell ' $(SDC))" = 1 || \
 		{ echo "views: $(SDC) should set its drivers in one set_driving_cell line"; exit 1; }
-	@grep -v '^set_driving_cell ' $(SDC) > $@
+	@test "$$(grep -c '^set_load ' $(SDC))" = 1 || \
+		{ echo "views: $(SDC) should set its loads in one set_load line"; exit 1; }
+	@grep -v -e '^set_driving_cell ' -e '^set_load ' $(SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/views.tcl
 	$(call run_stage,views_lef,VIEW=lef $(OPENROAD) flow/views.tcl)
@@ -226,12 +234,21 @@ $(VIEWS)/$(TOP).v: $(BUILD)/final.odb flow/views.tcl
 $(VIEWS)/$(TOP).spef: $(BUILD)/final.odb flow/views.tcl
 	$(call run_stage,views_spef,VIEW=spef $(OPENROAD) flow/views.tcl)
 
-$(VIEWS)/$(TOP).sdc: $(BUILD)/final.odb $(VIEWS)/$(TOP).spef $(SDC) flow/views.tcl $(LIB_DIR)/views
-	$(call run_stage,views_sdc,VIEW=sdc $(OPENROAD) flow/views.tcl)
+$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/$(TOP)_%.sdc: $(BUILD)/final.odb $(VIEWS)/$(TOP).spef \
+		$(SDC) flow/views.tcl $(LIB_DIR)/views
+	$(call run_stage,views_sdc_$*,VIEW=sdc PIMC_MODE=$* $(OPENROAD) flow/views.tcl)
 
 $(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb $(VIEWS)/$(TOP).spef $(BUILD)/$(TOP)_model.sdc flow/views.tcl \
 		$(LIB_DIR)/views $(TYPICAL_LIB_DIR)/views $(FAST_LIB_DIR)/views
 	$(call run_stage,views_$*,VIEW=liberty CORNER=$* SDC=$(BUILD)/$(TOP)_model.sdc $(OPENROAD) flow/views.tcl)
+
+# the source commit and every view's checksum, rewritten only when one of
+# them changes; a commit with uncommitted changes to tracked files is marked
+$(VIEW_MANIFEST): $(VIEW_DATA) FORCE
+	@commit=$$(git rev-parse HEAD) || { echo "views: no source commit"; exit 1; }; \
+		git diff --quiet HEAD -- || commit=$$commit-modified; \
+		{ echo "commit $$commit"; cd $(VIEWS) && sha256sum $(notdir $(VIEW_DATA)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 views: $(VIEW_FILES)
 
@@ -312,10 +329,33 @@ check-ir-drop: $(BUILD)/final.odb
 	$(call own_check,ir_drop,$(IR_INPUTS) POWER_CONFIG=signoff/$(TOP).toml POWER_OUT=$(IR_DIR) \
 		$(CHECK_OPENROAD) scripts/ir_drop.tcl)
 
-VIEW_ARGUMENTS = --top $(TOP) --lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v --spef $(VIEWS)/$(TOP).spef \
-	--sdc $(VIEWS)/$(TOP).sdc --liberty $(addprefix $(VIEWS)/$(TOP)_,slow.lib typical.lib fast.lib)
+# what the views are checked against: the routed database's pins,
+# instances and connections, and the block's own timing at each corner in
+# the conditions of the timing model
+VIEW_CHECKS := $(BUILD)/views_check
+VIEW_CORNERS := slow typical fast
+VIEW_REFERENCES := $(VIEW_CHECKS)/layout.txt $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/timing_$(corner).txt)
+VIEW_OPENROAD := timeout 1800 openroad -exit -no_init -no_splash -threads 4
 
-check-views: $(VIEW_FILES)
+$(VIEW_CHECKS)/layout.txt: $(BUILD)/final.odb scripts/view_layout.py
+	@mkdir -p $(@D)
+	@$(CHECK_PYTHON) scripts/view_layout.py $< $@ > $(VIEW_CHECKS)/layout.log 2>&1 || \
+		{ tail -5 $(VIEW_CHECKS)/layout.log; exit 1; }
+	@grep "^view_layout:" $(VIEW_CHECKS)/layout.log
+
+$(VIEW_CHECKS)/timing_%.txt: $(BUILD)/final.odb $(VIEWS)/$(TOP).spef $(BUILD)/$(TOP)_model.sdc scripts/view_timing.tcl \
+		$(CORNER_VIEWS)
+	@mkdir -p $(@D)
+	@CORNER=$* SDC=$(BUILD)/$(TOP)_model.sdc REFERENCE=$@ $(VIEW_OPENROAD) scripts/view_timing.tcl \
+		> $(VIEW_CHECKS)/timing_$*.log 2>&1 || { tail -5 $(VIEW_CHECKS)/timing_$*.log; exit 1; }
+	@grep "^view_timing:" $(VIEW_CHECKS)/timing_$*.log
+
+VIEW_ARGUMENTS = --top $(TOP) --lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v --spef $(VIEWS)/$(TOP).spef \
+	--sdc $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc --liberty $(addprefix $(VIEWS)/$(TOP)_,slow.lib typical.lib fast.lib) \
+	--timing $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/timing_$(corner).txt) --layout $(VIEW_CHECKS)/layout.txt \
+	--gds $(BUILD)/final.gds --manifest $(VIEW_MANIFEST)
+
+check-views: $(VIEW_FILES) $(VIEW_REFERENCES) $(BUILD)/final.gds
 	$(call own_check,check_views,$(PYTHON) scripts/check_views.py $(VIEW_ARGUMENTS))
 
 # each check must fail on a broken input
@@ -390,16 +430,26 @@ check-ir-drop-fails: $(BUILD)/final.odb
 	@grep "^FAIL ir_drop: no VDD feed points" $(BUILD)/bad/ir.log && \
 		echo "check-ir-drop-fails: the configuration without VDD feed points was refused, as it should be"
 
-check-views-fails: $(VIEW_FILES)
-	@mkdir -p $(BUILD)/bad
-	@awk '/^  PIN s_axis_ul_tvalid$$/ {skip = 1} !skip {print} /^  END s_axis_ul_tvalid$$/ {skip = 0}' \
-		$(VIEWS)/$(TOP).lef > $(BUILD)/bad/$(TOP).lef
-	@if $(PYTHON) scripts/check_views.py $(VIEW_ARGUMENTS) --lef $(BUILD)/bad/$(TOP).lef \
-		> $(BUILD)/bad/check_views.log 2>&1; then \
-		cat $(BUILD)/bad/check_views.log; echo "check-views-fails: the check passed a LEF without s_axis_ul_tvalid"; exit 1; fi
-	@grep -E "^(problem|FAIL)" $(BUILD)/bad/check_views.log
-	@grep -q "^FAIL check_views: the LEF lacks s_axis_ul_tvalid" $(BUILD)/bad/check_views.log && \
-		echo "check-views-fails: the LEF without s_axis_ul_tvalid was refused, as it should be"
+# one broken view for each comparison, each refused with its own message;
+# every case comes with a manifest that matches it, so nothing else fails
+BAD_VIEWS := $(BUILD)/bad/views
+define view_case
+	@rm -rf $(BAD_VIEWS)/$(1) && mkdir -p $(BAD_VIEWS)/$(1)
+	$(PYTHON) tests/cases/break_views.py $(1) $(VIEWS) $(BAD_VIEWS)/$(1)
+	@if $(PYTHON) scripts/check_views.py $(VIEW_ARGUMENTS) --$(2) $(BAD_VIEWS)/$(1)/$(3) \
+		--manifest $(BAD_VIEWS)/$(1)/$(TOP).manifest > $(BAD_VIEWS)/$(1).log 2>&1; then \
+		cat $(BAD_VIEWS)/$(1).log; echo "check-views-fails: the check passed the $(1) case"; exit 1; fi
+	@grep -E "^(problem|FAIL)" $(BAD_VIEWS)/$(1).log
+	@grep -q "^FAIL check_views: $(4)" $(BAD_VIEWS)/$(1).log || \
+		{ echo "check-views-fails: the $(1) case was refused for another reason"; exit 1; }
+	@echo "check-views-fails: the $(1) case was refused, as it should be"
+endef
+
+check-views-fails: $(VIEW_FILES) $(VIEW_REFERENCES) $(BUILD)/final.gds
+	$(call view_case,drop-pin,lef,$(TOP).lef,the LEF lacks s_axis_ul_tvalid)
+	$(call view_case,move-pin,lef,$(TOP).lef,the LEF puts s_axis_ul_tdata\[0\] on M[0-9] (.*)$(comma) the database on)
+	$(call view_case,drop-instance,netlist,$(TOP).v,the netlist lacks instance .* of the database)
+	$(call view_case,scale-arc,liberty $(VIEWS)/$(TOP)_slow.lib,$(TOP)_typical.lib $(VIEWS)/$(TOP)_fast.lib,the Liberty $(TOP)_typical gives clock-to-output clk to m_axis_ul_tdata\[0\] (rise) as)
 
 # sign-off: the command, with the project's own checks beside it
 OWN_CHECKS := scan-shift four-state clock-tree cell-mix gated-flops power-runs ir-drop views

@@ -208,12 +208,17 @@ switch $::env(VIEW) {
 
     liberty {
         # The model counts the input ports' driving cell into every arc,
-        # the clock ports' too, so the constraints must come without one.
+        # the clock ports' too, and keeps an output load that it sets aside
+        # after the parasitics are read, so the constraints must come
+        # without either.
         set file [open $::env(SDC)]
         set constraints [read $file]
         close $file
         if {[regexp -line {^\s*set_driving_cell} $constraints]} {
             error "views: $::env(SDC) sets a driving cell"
+        }
+        if {[regexp -line {^\s*set_load} $constraints]} {
+            error "views: $::env(SDC) sets an output load"
         }
 
         # one corner a session, since with several corners loaded the fast
@@ -255,14 +260,40 @@ switch $::env(VIEW) {
         if {![regsub {\n(\s*)area : [0-9.]+ *;?\s*\n} $text "\n\\1area : $area;\n" text]} {
             error "views: no cell area in $model"
         }
+        # what the model leaves out
+        # Each statement is checked by check_views.py, against the model
+        # and against the block's own timing.
+        set omissions [string map [list CORNER $corner] {/*
+ * Timing model of pimc at the CORNER corner, written by write_timing_model
+ * from the routed database, the extracted parasitics and the functional
+ * constraints without the port driver and load (flow/views.tcl).
+ *
+ * Not in this model:
+ *   scan shift. scan_en is held low, so it has no arcs. The shift mode's
+ *   constraints are in pimc_shift.sdc.
+ *   on-chip variation. The constraints' derates (5%, and 10% on the
+ *   memories) are set aside, so every arc is a nominal delay.
+ *   clock uncertainty. Setup and hold are the block's own margins.
+ *   earliest clock-to-output. Each output arc gives the latest path, so
+ *   hold on an output is judged against the latest arrival.
+ *   input transition. Inputs are timed at a zero transition, and setup and
+ *   hold are single values.
+ *   power. There is no leakage or internal power.
+ *
+ * The memories have typical views only, so figures through them are
+ * estimates at every corner.
+ */
+}]
         set file [open $model w]
-        puts -nonewline $file $text
+        puts -nonewline $file $omissions$text
         close $file
     }
 
     sdc {
+        # constraints/pimc.sdc reads the mode from PIMC_MODE
+        set mode $::env(PIMC_MODE)
         load_timing slow
-        write_sdc -no_timestamp $views/$top.sdc
+        write_sdc -no_timestamp $views/${top}_$mode.sdc
     }
 
     default {
