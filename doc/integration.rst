@@ -266,8 +266,8 @@ the chip's grid and package carry eight times the current.
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database, each in an
-OpenROAD session of its own:
+``make views`` writes the views from the final database into
+``build/pimc/views``, each in an OpenROAD session of its own:
 
 =====================  ==============================================================
 file                   contents
@@ -275,18 +275,91 @@ file                   contents
 ``pimc.lef``           abstract: signal pins on M4 and M5, supply pins on the M9
                        straps, M1 to M8 obstructed with a track of clearance at each pin
 ``pimc_slow.lib``      timing model at SS, 0.63 V, 100 C
-``pimc_typical.lib``   timing model at TT
+``pimc_typical.lib``   timing model at TT, 0.7 V, 25 C
 ``pimc_fast.lib``      timing model at FF, 0.77 V, 0 C
-``pimc.spef``          parasitics extracted with the platform's rules (one set, used at
-                       every corner)
+``pimc.spef``          parasitics extracted with the platform's rules (ASAP7 has one
+                       rule set, so this one file serves every corner)
 ``pimc.v``             netlist without taps and fill
-``pimc.sdc``           the functional mode's constraints as the block was signed off
+``pimc_func.sdc``      constraints of the functional mode as the block was signed off
+``pimc_shift.sdc``     constraints of the scan shift mode
+``pimc.manifest``      the source commit and the sha256 checksum of every other view
 =====================  ==============================================================
 
-The timing models are written from the constraints without the port driving
-cell, because the model would otherwise count that driver into every arc.
-They hold no on-chip variation, and ``scan_en`` has no arcs since the
-functional mode holds it low. The hold figures at the clock-to-input arcs
-include the block's own clock insertion delay, which the chip's tree must
-cover. Figures that rest on the macros' views (typical only) are estimates.
-M8 is obstructed because the block's supply straps occupy it.
+Each timing model is written in a session with one corner loaded, because
+with several corners the fast model takes the slow corner's clock-to-output.
+The constraints are read without the port driving cell, which the model
+would otherwise count into every arc, and without the output load, which
+``write_timing_model`` sets aside only after the parasitics have been
+reduced with it. A comment at the top of each model
+states what it leaves out: scan shift timing (``scan_en`` is held low and
+has no arcs), on-chip variation (the constraints' derates are set aside),
+clock uncertainty, the earliest clock-to-output (each output arc is the
+latest path, so hold at an output is judged against it), the input
+transition (setup and hold are single values at a zero transition) and
+power. The hold figures of the input arcs include the block's own clock
+insertion delay, which the chip's tree must cover, and the clock pins carry
+that insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+Figures that rest on the macros' views (typical only) are estimates. M8 is
+obstructed because the block's supply straps occupy it.
+
+The manifest names the commit of the checkout that wrote the views, marked
+``-modified`` when tracked files differed from it, and lists each view's
+checksum in the form that ``sha256sum -c`` reads.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` compares the views with the routed database
+(``final.odb``), the GDS (``final.gds``) and each other:
+
+====================  ========================  ==============================================
+view                  compared with             rule
+====================  ========================  ==============================================
+LEF pins and size     database                  the same layer and rectangle for every signal
+                                                pin, to the database unit, and the die's size
+LEF obstructions      database                  M1 to M8 covered over the die less one pitch
+                                                around each signal pin on the layer, and no
+                                                pin covered
+LEF pins and extent   GDS                       every labelled pin shape equal to the LEF's,
+                                                the layout within the LEF's size, and no metal
+                                                in a pin's clearance that touches no pin
+netlist               database                  the same instances and masters (taps and fill
+                                                left out) and every pin on the same net
+Liberty arcs          the block's own timing    within 1 ps at each corner
+Liberty comment       the model                 each stated omission holds
+LEF, Liberty, SPEF    netlist                   the same ports
+SDC                   mode                      ``scan_en`` held at 0 in ``func`` and 1 in
+                                                ``shift``, clocks as in the Liberty
+manifest              views                     every checksum and a source commit
+====================  ========================  ==============================================
+
+The block's own timing comes from ``scripts/view_timing.tcl``: an OpenSTA
+session for each corner on ``final.odb`` with ``pimc.spef``, that corner's
+cell views, the macros' views and the constraints, in the conditions in
+which ``write_timing_model`` builds the model (no port delays, loads or
+derates). It gives the latest clock-to-output of every output from each
+clock and its output net's load, the combinational delays, the clock
+insertion at the registers, and setup and hold of every input to each
+capturing clock as the arrival less the capture clock's insertion plus the
+library's check. Each model table is read at the output net's load by
+linear interpolation, which is exact for a table built on the driving
+cell's own load axis. The model and the session come from the same engine
+on the same data, so they differ only by printed precision. The tolerance
+of 1 ps is far below the faults that matter: a model of another corner
+(20% or more), the port driver counted in (about 25 ps) or the 5% derate
+left in (8 ps on a 160 ps hold check).
+
+``make check-views-fails`` gives the check four broken views, each with a
+manifest that matches it, and requires each to be refused for its own
+fault:
+
+================  ===============================================  ==================================================
+case              broken view                                      refusal
+================  ===============================================  ==================================================
+drop-pin          LEF without ``s_axis_ul_tvalid``                 the LEF lacks s_axis_ul_tvalid
+move-pin          LEF with ``s_axis_ul_tdata[0]`` one M4 pitch up  the LEF puts s_axis_ul_tdata[0] on ..., the
+                                                                   database on ...
+drop-instance     netlist without its first flip-flop              the netlist lacks instance ... of the database
+scale-arc         typical Liberty with one clock-to-output 10%     the Liberty pimc_typical gives clock-to-output
+                  longer                                           clk to m_axis_ul_tdata[0] (rise) as ...
+================  ===============================================  ==================================================

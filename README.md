@@ -150,7 +150,7 @@ project's build machine. `.ci/run` installs the remaining Debian packages.
 | `make route` | global route, repair at SS and FF, detailed route |
 | `make eco` | repair on extracted parasitics of the routed layout, and a second detailed route |
 | `make final` | fill of the ECO's database, final database, DEF, netlist and GDS |
-| `make views` | LEF, Liberty at SS, TT and FF, SPEF, netlist and SDC |
+| `make views` | LEF, Liberty at SS, TT and FF, SPEF, netlist, the SDC of each mode and a manifest of their checksums |
 | `make signoff` | every stage to GDS, the hand-off views, `signoff run` and the project's own checks |
 | `make check-NAME`, `make check-NAME-fails` | one of the own checks, and its refusal of a broken input |
 | `make power-cts`, `make power-breakdown` | the power runs on the clock-tree database, and the breakdown of the routed power by unit, lane stage and cell class |
