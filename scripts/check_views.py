@@ -420,6 +420,7 @@ def check_gds(path, lef, layout, problems):
 
     # metal in the pin clearances: only the pin's own shapes and the wires
     # that touch them may lie where the LEF has no obstruction
+    pieces = 0
     for layer in OBSTRUCTED_LAYERS:
         rects = [to_dbu(rect, layout["dbu"], offset) for rect in lef["obstructions"].get(layer, [])]
         open_region = region_of([die]) - region_of(rects)
@@ -442,12 +443,14 @@ def check_gds(path, lef, layout, problems):
         exposed = metal & open_gds
         pin_region = kdb.Region(top.begin_shapes_rec(pins)) if pins is not None else kdb.Region()
         foreign = exposed.not_interacting(pin_region)
+        pieces += exposed.count()
         if not foreign.is_empty():
             box = foreign.bbox()
             count = foreign.count()
             problems.append(f"the GDS has {count} {'piece' if count == 1 else 'pieces'} of {layer} metal in pin "
                             f"clearances that {'touches' if count == 1 else 'touch'} no pin, first within "
                             f"{at(in_database_units(box), layout['dbu'])} um")
+    result("gds_clearance_metal_pieces", pieces)
 
 
 def check_netlist(netlist, layout, problems):
