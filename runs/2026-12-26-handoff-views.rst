@@ -72,13 +72,13 @@ of its four broken views for its own fault::
 
 The second problem of the moved pin is the same pin against the GDS.
 
-=========================  ========
-command                    time
-=========================  ========
-``make views``, all views  7.9 min
-``make check-views``       5.3 min
-``make check-views-fails`` 0.8 min
-=========================  ========
+============================  ========
+command                       time
+============================  ========
+``make views``, all views     7.9 min
+``make check-views``          5.3 min
+``make check-views-fails``    0.8 min
+============================  ========
 
 ``make check-views`` spends about 1.5 minutes in each corner's timing
 session and 13 seconds in ``check_views.py``. ``make views`` took 8.6
