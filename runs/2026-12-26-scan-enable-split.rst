@@ -42,9 +42,15 @@ stage                       before (2ee49c9)      after
 ==========================  ====================  ====================
 clock tree, SS / FF         153.4 / 154.9 ps      230.3 / 111.7 ps
 global route, SS / FF       271.2 / 279.5 ps      250.4 / 123.2 ps
-extracted, SS               340.8 ps (25 pins)    see below
+extracted, SS / TT / FF     340.8 ps (25 pins)    229.9 / 152.8 / 115.0 ps
 ==========================  ====================  ====================
 
 The estimate at SS rose at the clock tree, because the new BUFx4f (RVT)
-drivers are slow at SS, while every net is now short. The extracted figure
-follows once the routed layout is extracted.
+drivers are slow at SS, while every net is now short.
+
+The extracted figures are those of the clock tree check on the final layout
+of the clean build of ``99172e7`` (``2026-12-26-signoff-clean``), the same
+in both modes, worst at ``u_filter/g_lane[2].u_lane/accumulator_real_carry[9]$_DFF_P_/SE``
+of 11,992 pins. The extracted slew at SS now lies below the global-route
+estimate, and 90 ps inside the limit. The sign-off run's electrical check
+passed at every corner in both modes.

@@ -28,9 +28,19 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-25  27b0d90     cts        +29.7      0            +7.2   --        --     18,398       2026-12-25-closure-place-cts
 12-25  27b0d90     route      -10.9      -34.1        +4.3   0         0      18,412       2026-12-25-closure-route
 12-25  2ee49c9     cts        +5.7       0            +8.5   --        --     18,390       2026-12-25-power-combined
+12-26  2ee49c9     eco        +15.7      0            +8.0   --        0      18,009       2026-12-26-eco-incremental
+12-26  b05e6c2     cts        +27.3      0            +8.6   --        --     18,069       2026-12-26-cts-macro-gates
+12-26  99172e7     cts        +27.3      0            +8.6   --        --     18,069       2026-12-26-signoff-clean
+12-26  99172e7     route      +0.6       0            +7.3   0         0      18,079       2026-12-26-signoff-clean
+12-26  99172e7     eco        +12.0      0            +5.8   --        0      18,079       2026-12-26-signoff-clean
+12-26  99172e7     sign-off   +12.0      0            +5.5   0         0      18,079       2026-12-26-signoff-clean
+12-26  99172e7     cts        +29.2      0            +8.4   --        --     18,032       2026-12-26-cts-register-clone-size
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
 first row ran the flow of ``55ad849`` without its setup repair, on the RTL
 of ``094a940``. The row of ``2ee49c9`` placed without timing-driven
-placement, for the power measurement.
+placement, for the power measurement. The ECO row of ``2ee49c9`` tested the
+ECO stage of ``d63f36d`` on the routed layout of that tree; the ECO rows
+give extracted figures. The last row is a trial of the clock tree with
+ICGx2 register clones on the placed database of ``99172e7``, not taken.
