@@ -6,10 +6,9 @@ eight copies, one per receive path of the 8T8R unit. Each copy is a
 rectangle of 219.510 x 156.600 um with signal pins on three edges and its
 supply fed from the chip's bump array on M9.
 
-The figures below come from the layout of commit ``7f2fd59``, built by
-``make signoff`` in a clean checkout and recorded in
-``runs/2026-12-25-signoff-eco.rst``. That layout is not signed off (setup
-misses by 44.6 ps at SS). Tables that a script makes stand in
+The figures below come from the layout of release 1.0, built by ``make
+signoff`` in a clean checkout of commit ``99172e7`` and signed off there
+(``runs/2026-12-26-signoff-clean.rst``). Tables that a script makes stand in
 ``doc/tables/``, each with a line that names its script, its input and the
 layout's commit, and are renewed on a new layout by::
 
@@ -175,31 +174,29 @@ netlist with the testbench's activity, at TT with extracted parasitics:
 
 .. include:: tables/power.rst
 
-In ``7f2fd59`` the frozen run has its own traffic (a strong uncorrelated
-uplink at -10 dBFS), not the samples of the full-load run, so its ratio
-mixes adaptation with traffic. The frozen ratio misses its 70% target and
-stands in ``signoff/pending``.
+The full-load and frozen runs carry the same traffic, both carriers at full
+scale, and differ only in that every decision of the detector freezes. The
+frozen ratio misses its 70% target and stands in ``signoff/pending``.
 
-The split of the same three runs by unit and by cell class, with the same
-netlist and activity of ``7f2fd59``, is recorded in
-``runs/2026-12-25-power-breakdown.rst`` (commit ``778532e``). Its cell
+The split of the same three runs by unit and by cell class is recorded in
+``runs/2026-12-26-power-release.rst`` (``make power-breakdown``). Its cell
 classes, in mW and in % of full load:
 
 ==================================  ==============  =============  ==============
 class                               full load       idle           frozen
 ==================================  ==============  =============  ==============
-clock-tree buffers and clock gates  16.150 (29.0)   3.755 (6.7)    13.702 (24.6)
-flops, with their clock pins        12.054 (21.6)   0.926 (1.7)    9.355 (16.8)
-combinational logic                 27.285 (49.0)   0.020 (0.0)    20.774 (37.3)
-leakage of every cell               0.193 (0.3)     0.271 (0.5)    0.208 (0.4)
-total                               55.681 (100.0)  4.973 (8.9)    44.039 (79.1)
+clock-tree buffers and clock gates  16.686 (32.9)   4.030 (7.9)    13.470 (26.6)
+flops                               11.735 (23.1)   0.926 (1.8)    8.465 (16.7)
+combinational logic                 22.088 (43.6)   0.018 (0.0)    16.072 (31.7)
+leakage, every cell                 0.197 (0.4)     0.269 (0.5)    0.215 (0.4)
+total                               50.704 (100.0)  5.243 (10.3)   38.221 (75.4)
 ==================================  ==============  =============  ==============
 
-By unit, the three lanes carry 42.1 mW of full load (75.6%), the detector
-5.3 mW and the basis generator 2.5 mW. In idle, the register file (1.10 mW)
-and the top-level clock trunk (1.48 mW) are the largest parts.
-Freezing stops the update products and the tap write path, while the MAC
-multipliers, the accumulator and their clock tree (26.3 mW) run in both
+By unit, the three lanes carry 36.7 mW of full load (72.3%), the detector
+5.7 mW and the basis generator 2.5 mW. In idle, the register file (1.13 mW)
+and the top-level clock trunk (1.71 mW) are the largest parts. Freezing
+stops the update products and the tap write path, while the MAC
+multipliers, the accumulator and their clock tree (21.3 mW) run in both
 states. This split is not renewed by ``make integration-tables``.
 
 Supply and bump array

@@ -1,49 +1,81 @@
 Release 1.0
 ===========
 
-.. note::
-
-   This page is not a release. It holds the headings of the release 1.0
-   notes, filled in with the state of commit ``7f2fd59``, the layout of the
-   sign-off run in ``runs/2026-12-25-signoff-eco.rst``. That layout is not
-   signed off. Every entry is renewed from the layout that is released.
+Release 1.0 of Bearberry-PIMC is the flat block ``pimc`` in ASAP7 at
+1.0625 GHz: RTL, constraints, flow and hand-off views, with the layout that
+``make signoff`` builds from them. It is signed off by the ``signoff``
+command in both modes. Frozen power misses its target and is the one listed
+miss.
 
 Commit
 ------
 
 =========================  ===============================================================
-item                       state at ``7f2fd59``
+item                       state
 =========================  ===============================================================
-released commit            none
-layout                     ``7f2fd59``, built by ``make signoff`` in a clean checkout
-RTL freeze                 ``6ed5002``
-sign-off verdict           SIGNOFF FAIL (record failed; slack and electrical open)
-own checks                 all passed or pending (``power_runs`` open on the frozen ratio)
+released commit            the commit that carries these notes
+layout                     built by ``make signoff`` in a clean checkout of ``99172e7``,
+                           with an empty build folder; no later commit changes an input
+                           of a stage up to the GDS
+hand-off views             written again at ``06dc941`` in the same build
+RTL freeze                 ``6ed5002``; two later RTL changes, each with its power report
+sign-off verdict           SIGNOFF PASS, 28 checks passed (``runs/2026-12-26-signoff-clean.rst``)
+own checks                 all passed or pending at ``06dc941`` (``power_runs`` open on
+                           the frozen ratio)
+release run                ``make signoff`` in a clean checkout of the released commit, and
+                           ``signoff run --release``, recorded after it
 =========================  ===============================================================
 
 What is signed off
 ------------------
 
-Nothing is signed off at ``7f2fd59``. The whole ``signoff run`` in both
-modes ended SIGNOFF FAIL. Of its checks, 26 passed: lock, design, bench,
-coverage, mutants, gatesim, equiv, size, rtl, structure, crossings, macros,
-placement, routing, grid, power, ir, drc, lvs, parasitics, corners, clocks,
-sdc, constrained, exceptions and goals. Slack and electrical are open
-because ``signoff/pending`` lists them, and record failed because setup
-moved by more than 2% of the period against ``runs/signoff.csv`` (the new
-figures have been entered since). Frozen, antenna, rebuilt, levels and
-faults had nothing to judge.
+The whole ``signoff run`` in both modes, on the routed and filled layout
+with extracted parasitics, passed 28 checks: lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
+macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions and goals. Frozen,
+antenna, rebuilt, levels and faults had nothing to judge, and record is
+not judged in the run that writes ``runs/signoff.csv``.
 
-Of the project's own checks, scan_shift, four_state, clock_tree, cell_mix,
-gated_flops, ir_drop and check_views passed. power_runs failed on the
-frozen ratio alone, which is pending.
+=====================================  ==============================================
+figure                                 value
+=====================================  ==============================================
+setup slack, SS / TT / FF              +12.0 / +109.4 / +131.9 ps
+hold slack, SS / TT / FF               +8.9 / +6.6 / +5.5 ps
+``clk`` skew and latest sink, SS       58.6 ps, 319.0 ps
+``aclk`` skew and latest sink, SS      24.0 ps, 323.2 ps
+worst ``scan_en`` slew, SS             229.9 ps (limit 320 ps)
+router and DRC violations              0
+standard cells, macros                 114,539 logic cells, 10 macros, 55.2% utilization
+signal wire                            590,740 um, 1,207,379 vias
+=====================================  ==============================================
+
+Power
+-----
+
+Standard-cell power on the routed netlist, with the testbench's activity
+(99.1% of pins annotated) and extracted parasitics at TT
+(``runs/2026-12-26-power-release.rst``):
+
+===========  ==========  ==================  ========
+run          power       ratio to full load  target
+===========  ==========  ==================  ========
+full load    50.70 mW    100%
+idle         5.24 mW     10.3%               15%
+frozen       38.22 mW    75.4%               70%
+===========  ==========  ==================  ========
+
+Static drop at 1.25 times full-load power is 0.77% (5.41 mV) on VDD and
+0.68% (4.73 mV) on VSS, against 3%.
+
+Memory power is the specification's count, 1.2 mW for each 1R1W register
+file and 0.8 mW for each single-port RAM (11.36 mW in all), an estimate,
+since the memory views carry no power data.
 
 Listed misses
 -------------
 
-Each row stands in ``signoff/pending``. The best figure is the best one
-measured on a routed layout, and the figure at ``7f2fd59`` follows it where
-the two differ.
+Each row stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -53,43 +85,51 @@ the two differ.
      - best figure
      - what limits it
      - run
-   * - setup at SS (``pimc:slack``)
-     - -25.1 ps on the routed layout of ``6ed5002``; -44.6 ps on 46 of
-       21,891 endpoints (TNS -643.4 ps) at ``7f2fd59``
-     - The ECO's repair reached +5.1 ps on the routed wires, and the detailed
-       route of every net that followed moved the critical paths inside the
-       lane multipliers. Hold passes (+5.5 ps at FF). The flow of ``27b0d90``
-       reached +29.7 ps after the clock tree and has not yet been routed.
-     - ``runs/2026-12-25-signoff-first.rst``, ``runs/2026-12-25-eco.rst``,
-       ``runs/2026-12-25-signoff-eco.rst``, ``runs/2026-12-25-closure-place-cts.rst``
-   * - slew at clock-gate test enables (``pimc:electrical``)
-     - 10 pins of lane 1 over the 320 ps limit at SS, worst 339 ps, at
-       ``7f2fd59`` (98 pins before the ECO)
-     - The ECO repaired them on the routed wires, and the reroute moved them
-       back over the limit.
-     - ``runs/2026-12-25-signoff-eco.rst``
    * - frozen power (``frozen_power_pct``)
-     - 79.1% of full load (44.04 of 55.68 mW of standard cells), limit 70%
-     - The three MAC multipliers of each lane, their accumulator and their
-       clock tree run in both states. With the whole update section at zero
-       frozen would still be 74.9%.
-     - ``runs/2026-12-25-signoff-eco.rst``, ``runs/2026-12-25-power-breakdown.rst``
-       (commit ``778532e``)
-   * - size against the estimate (``instances_estimate``)
-     - 119,995 synthesized cells at three lanes against about 50,000
-     - No lane count comes near the estimate.
-     - ``runs/2026-12-24-lane-count.rst``
+     - 75.4% of full load (38.22 of 50.70 mW of standard cells at TT), limit 70%
+     - The three MAC multipliers of each lane, their carry-save accumulator
+       and their clock tree run while frozen as while adapting, since the
+       cancellation goes on. They take 42.0% of full load, and with every part
+       that only adaptation uses at zero, frozen would still be 74.4%. Three attempts
+       were recorded: adaptation operands held still while frozen (taken),
+       shared units clocked only in their working cycles (no gain, not
+       taken), and MAC Booth rows that do not flip on zero digits with the
+       tap side recoded (taken).
+     - ``runs/2026-12-25-power-breakdown.rst``,
+       ``runs/2026-12-25-power-attempt-1.rst`` to ``-3.rst``,
+       ``runs/2026-12-26-power-release.rst``
 
 Known limitations
 -----------------
 
-- The block does not meet setup at SS at ``7f2fd59``, so 1.0625 GHz is not
-  guaranteed at the slow corner.
-- Frozen standard-cell power is 79.1% of full load, over the 70% target.
-- Memory power is an estimate from the specification's figures (1.2 mW
-  for each 1R1W register file, 0.8 mW for each single-port RAM), because
-  the memory views are abstracts with no power data. The memory timing
-  views are typical only and are derated by 10%.
-- The memories have no layout, so their cells in the GDS are empty.
-- The timing models hold no on-chip variation and no arcs for ``scan_en``.
-- No test patterns beyond the scan shift check are made for the block.
+- Memory power, and timing through the memories, are estimates: the memory
+  views are abstracts with typical timing only (derated by 10%) and no
+  power data. The memories have no layout, so their cells in the GDS are
+  empty, and LVS takes them as their LEF pins.
+- The timing models leave out scan shift, on-chip variation, clock
+  uncertainty, the earliest clock-to-output, input transition and power,
+  as each model states at its top.
+- One extraction rule set serves every corner, so the SPEF is the same at
+  SS, TT and FF.
+- No test patterns are made beyond the scan shift check.
+- Gate-level power comes from a simulation without cell delays, so glitch
+  power is left out.
+
+Known weaknesses
+----------------
+
+- A restart with a delay of 4 or more and data left in the alignment words
+  is not run, so a fault in the alignment fill counter can go unseen.
+- The four-state check shows ``scan_out`` known after a shift but not its
+  values (the scan shift check compares them).
+- Control mutant 92 (``u_dtd.numerator_slot`` stuck at 1) survives; it is
+  argued equivalent in ``runs/2026-12-24-bench-mutants.rst``, not proven.
+- ``scripts/own_checks.py`` repeats the targets that each own check holds
+  (for example 15% and 70% in ``scripts/power_runs.py``), so the two copies
+  could drift apart.
+- The clock tree's register clones are ICGx5. A trial with ICGx2 register
+  clones gave 46.2 ps of ``clk`` skew at SS instead of 57.5 ps at the clock
+  tree, and 148 fewer hold buffers; it was not routed or taken
+  (``runs/2026-12-26-cts-register-clone-size.rst``).
+- The memory clock clones added 982 hold buffers at the clock tree; 148 are
+  explained by the ICGx5 register clones, and the rest is not traced.

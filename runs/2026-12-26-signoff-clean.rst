@@ -113,3 +113,29 @@ The project's own simulations take the clock gates from behavioural models,
 since Yosys builds none from the gates' Liberty, and the clones of the
 clock tree of ``b05e6c2`` are ICGx5, which had no model. The model was added
 (``90aa19d``).
+
+Second run, with the model and the new views
+--------------------------------------------
+
+The clone was brought by ``git pull`` to ``06dc941`` (the clock gate model,
+``runs/signoff.csv`` of the first run, and the hand-off views of
+``2026-12-26-handoff-views``), and ``make signoff`` ran again in the same
+build. No flow stage ran: the views were written again (8 minutes), then
+``signoff run`` (29 minutes) and the own checks (50 minutes, the power runs
+most of it). The figures of the sign-off run are the first run's, and its
+record check passed against the committed file::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS scan_shift
+    PASS four_state
+    PASS clock_tree
+    PASS cell_mix
+    PASS gated_flops
+    OPEN power_runs: pending frozen_power_pct; frozen at 75.4% of full load, limit 70%
+    PASS ir_drop
+    PASS check_views
+    own checks: all passed or pending
+
+The power runs and the drop are recorded in ``2026-12-26-power-release``.

@@ -2,51 +2,50 @@ Layout pictures
 ===============
 
 The pictures are drawn from the databases of the clean build of commit
-``7f2fd59``, the build of the sign-off run in ``2026-12-25-signoff-eco``.
+``99172e7``, the build of the sign-off run in ``2026-12-26-signoff-clean``.
 ``make runs-pictures`` draws them again from the build in ``build/pimc``
 and copies them here. The drop maps need the maps that ``make check-ir-drop``
 writes, and that check needs the workload activity of ``make check-power-runs``.
 
 .. image:: placement-units.png
 
-Placement after the clock trees of ``7f2fd59`` (``cts.odb``,
-``scripts/layout_image.py --units``), every logic cell coloured by its unit,
-with the clock buffers (black), the clock gates (red) and a line from each
-clock net's driver to every buffer and gate that it drives. The nets from
-the last buffers and gates to the flip-flops are not drawn. A cell takes the
-unit of its instance name (120,722 cells). The 3,425 cells without a unit in
-their name (repair, hold and port buffers) take the unit of most of the
-cells on their signal nets, repeated until no cell changes. The four tie
-cells that hold the AXI4-Lite response codes low stay grey, and tap cells
-are not drawn. Macros are tinted by their unit.
+Placement after the clock trees (``cts.odb``, ``scripts/layout_image.py
+--units``), every logic cell coloured by its unit, with the clock buffers
+(black), the clock gates (red) and a line from each clock net's driver to
+every buffer and gate that it drives. The nets from the last buffers and
+gates to the flip-flops are not drawn. A cell takes the unit of its instance
+name (108,139 cells). The 3,728 cells without a unit in their name (repair,
+hold, tie and port buffers, and the ``scan_en`` tree) take the unit of most
+of the cells on their signal nets, repeated until no cell changes. The four
+tie cells that hold the AXI4-Lite response codes low stay grey, and tap
+cells are not drawn. Macros are tinted by their unit. Each memory clock pin
+has its own gate clone beside it.
 
 .. image:: route-congestion.png
 
-Global-route usage against capacity in the routed database of ``7f2fd59``
-(``routed.odb``, ``scripts/congestion_image.py``), as the route stage's
-global router left it in the gcell grid, for M2 to M4 and for M5 to M7,
-with the macros outlined. The router counts the tracks that macros, power
-straps and the layer adjustment take as used, so the macros show full on M2
-to M4. Outside the macros the fullest spot is the register file under the
-north edge (up to 96% on M2 to M4 around 120, 130 um). On M5 to M7 it is
-the north-east corner of the lane 0 history RAM, among the detector's cells
-(91% around 71, 37 um). The global route had no overflow.
+Global-route usage against capacity in the routed database (``routed.odb``,
+``scripts/congestion_image.py``), as the route stage's global router left it
+in the gcell grid, for M2 to M4 and for M5 to M7, with the macros outlined.
+The router counts the tracks that macros, power straps and the layer
+adjustment take as used, so the macros show full on M2 to M4. M2 to M4 use
+61.6% of their tracks and M5 to M7 51.3%. Outside the macros the fullest
+bins are in the register file under the north edge (91% on M2 to M4 around
+105, 134 um) and, on M5 to M7, in the channel between the detector's spectra
+RAM and the lane 0 history RAM (81% around 55, 35 um). The global route had no overflow.
 
 .. image:: ir-vdd.png
 
-Static drop of VDD at 1.25 times full-load power on the final layout of
-``7f2fd59`` (``final.odb``, ``scripts/ir_image.py`` on the map that
+Static drop of VDD at 1.25 times full-load power on the final layout
+(``final.odb``, ``scripts/ir_image.py`` on the map that
 ``scripts/ir_drop.tcl`` writes), with the workload activity and the
 extracted parasitics of the power runs, the six VDD bumps and the worst
-point. The worst is 5.92 mV (0.85%) at a clock buffer among lane 0's cells
-at (174.9, 19.7) um, about 50 um from the nearest VDD bump, and the
-south-east corner lies around 5 mV. A second spot of 5.7 mV lies at the
-north-east corner of the lane 0 history RAM.
+point. The worst is 5.41 mV (0.77%) at a clock buffer of the register
+file's tree at (73.1, 133.7) um, beside the north-east corner of the lane 2
+history RAM, about 50 um from the nearest VDD bumps. The south-east
+corner, furthest from the bumps, lies around 4.5 mV.
 
 .. image:: ir-vss.png
 
-Static drop of VSS from the same analysis of ``7f2fd59``, with the six VSS
-bumps. The worst is 5.05 mV (0.72%) at (53.1, 33.5) um, a spot of two
-square microns among the detector's cells beside the west edge of the
-spectra RAM, where the drop around it is about 2.2 mV. The broad maximum
-lies at the east end of the centre band (about 4 mV around 200, 70 um).
+Static drop of VSS from the same analysis, with the six VSS bumps. The
+worst is 4.73 mV (0.68%) at a leaf clock buffer at (203.5, 65.9) um, at the
+east end of the centre band, about 50 um from the nearest VSS bumps.

@@ -12,117 +12,98 @@ with ten SRAM macros.
 
 ![final layout](runs/final.png)
 
-Routed and filled layout after the ECO, 219.5 x 156.6 um (`runs/2026-12-25-signoff-eco.rst`).
-Red: alignment RAMs; green: lane history and tap register files; blue:
-detector register files.
+Routed and filled layout of the release, 219.5 x 156.6 um
+(`runs/2026-12-26-signoff-clean.rst`). Red: alignment RAMs; green: lane
+history and tap register files; blue: detector register files.
+
+## Targets and results
+
+The design is **signed off**: `make signoff` in a clean checkout of
+`99172e7`, with an empty build folder, gave **SIGNOFF PASS** in both modes
+(`runs/2026-12-26-signoff-clean.rst`). Frozen power misses its target and
+stands in `signoff/pending`. Figures come from that build's layout, which
+later commits up to the release leave unchanged, unless the row names
+another run. `runs/runs.rst` lists every run.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup slack, SS 0.63 V 100 C, 5% OCV | not negative | +12.0 ps at SS (+109.4 ps at TT, +131.9 ps at FF), extracted, 44,254 endpoints | `runs/2026-12-26-signoff-clean.rst` |
+| hold slack, SS, TT and FF | not negative | +8.9 / +6.6 / +5.5 ps | `runs/2026-12-26-signoff-clean.rst` |
+| clock skew | at most 80 ps | `clk` 58.6 / 50.6 / 47.7 ps, `aclk` 24.0 / 19.2 / 17.2 ps at SS / TT / FF, extracted, every sink | `scripts/clock_tree.tcl`, `runs/2026-12-26-signoff-clean.rst` |
+| insertion delay, `clk` / `aclk` | at most 350 / 420 ps | 319.0 / 323.2 ps at SS (latest sink), 252.6 / 251.4 ps at TT, extracted | `scripts/clock_tree.tcl`, `runs/2026-12-26-signoff-clean.rst` |
+| test-enable slew (`scan_en`) | at most 320 ps | 229.9 ps at SS, 152.8 ps at TT, 115.0 ps at FF, both modes, extracted | `scripts/clock_tree.tcl`, `runs/2026-12-26-scan-enable-split.rst` |
+| SLVT share | at most 35% | 2.6% of logic cells, 1.9% of all instances | `scripts/cell_mix.py`, `runs/2026-12-26-signoff-clean.rst` |
+| flops behind clock gates | at least 85% | 90.4% (9,528 of 10,541) | `scripts/gated_flops.py`, `runs/2026-12-26-signoff-clean.rst` |
+| idle power / full load | at most 15% | 10.3% (5.24 of 50.70 mW, standard cells, TT, extracted, on the routed netlist, 99.1% of pins annotated) | `scripts/power_runs.py`, `runs/2026-12-26-power-release.rst` |
+| frozen power / full load | at most 70% | 75.4% (38.22 of 50.70 mW, as for idle): miss, pending after three attempts | `scripts/power_runs.py`, `runs/2026-12-26-power-release.rst`, `runs/2026-12-25-power-attempt-1.rst` to `-3.rst` |
+| static IR drop per rail, 1.25 x full load | at most 3% | VDD 0.77% (5.41 mV), VSS 0.68% (4.73 mV), with the workload run's activity on the routed netlist | `scripts/ir_drop.tcl`, `runs/2026-12-26-power-release.rst` |
+| throughput | one uplink sample every 32 cycles | 32.000 cycles per sample | `runs/2026-12-26-signoff-clean.rst` (bench) |
+| uplink latency | at most 5 cycles | 3 cycles, also at the latest downlink phase through both restarts | `runs/2026-12-26-signoff-clean.rst` (bench), `runs/2026-12-25-late-downlink.rst` |
+| accumulate | one cycle | one 4:2 level in the carry-save loop | RTL (`pimc_lane`) |
+| no macro enabled while idle, no tap write while frozen | never | held in every testbench run | `runs/2026-12-24-bench-mutants.rst` |
+| outline and utilization | 1.4:1 at 54%, fixed at RTL freeze | 219.51 x 156.60 um, 52.6% at the floorplan, 54.8% on the final layout | `scripts/check_floorplan.py`, `scripts/cell_mix.py` |
+| size | about 50,000 instances (first estimate), corrected to about 120,000 synthesized cells in the plan; sign-off's bar 150,000 | 111,855 synthesized cells, 114,539 logic cells placed | `runs/2026-12-24-lane-count.rst`, `runs/2026-12-26-signoff-clean.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `runs/2026-12-26-signoff-clean.rst` |
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is that of
-commit `7f2fd59` (`runs/2026-12-25-signoff-eco.rst`): `make signoff` in a
-clean checkout, and `signoff run` in both modes gave **SIGNOFF FAIL**, with
-setup missing by 44.6 ps at SS on 46 endpoints, 10 clock gate test-enable
-pins over the slew limit at SS (both pending, so open) and the record check
-failed. The other 26 checks passed, among them gatesim, equiv, rtl,
-crossings, routing, drc, lvs, power, ir, clocks and sdc. The table below
-gives that run's figures.
+Release 1.0 (`doc/release-1.0.rst`) is signed off, with frozen power as
+its one listed miss.
 
-Since that run, the flow and the RTL have changed, and no whole sign-off run
-has been made on the result yet:
-
-- Flow (`27b0d90`): `scan_en` is buffered by region and every clock gate
-  clone joins its own region's net, setup repair may swap Vt and upsize scan
-  flops, placement and the tree repair to a 30 ps guard band and global route
-  to 10 ps, and placement is timing-driven. On the RTL of `7f2fd59` this
-  took setup after routing from -25.1 ps to -0.8 ps at SS (one endpoint),
-  hold to -1.9 ps at FF, the worst `scan_en` slew to 282.9 ps against
-  320 ps, and left no slew or capacitance violation, all on extracted
-  parasitics before the ECO (`runs/2026-12-25-closure-place-cts.rst`,
-  `runs/2026-12-25-closure-route.rst`).
-- RTL, two frozen-power changes with the power breakdown as their reason
-  (`runs/2026-12-25-power-breakdown.rst`): the lane's update operands and
-  the normalizer's scaling operands stand still while frozen (frozen 79.6%
-  to 76.2% at the clock tree, `runs/2026-12-25-power-attempt-1.rst`), and
-  the MAC's Booth rows no longer flip on zero digits, with every multiplier
-  recoding the tap side (full load 4.4 mW lower, 7,500 fewer cells, the MAC
-  stage 60 ps faster at placement, `runs/2026-12-25-power-attempt-3.rst`).
-  A third change, holding the shared units still between their working
-  cycles, did not lower the ratio and was not taken
-  (`runs/2026-12-25-power-attempt-2.rst`). With both changes taken, frozen
-  power is 75.0% of full load at the clock tree (37.75 of 50.30 mW), idle
-  10.1% (`runs/2026-12-25-power-combined.rst`).
-- The power runs now use full-scale carriers, and the frozen run is the
-  full-load traffic with adaptation frozen (specification, power runs).
-
-Since then, on the changed RTL with timing-driven placement:
-
-- Clock tree (`b05e6c2`): each memory clock pin is driven by an ICGx5 clone
-  of its gate beside it, where it had hung on a buffer below a leaf net and
-  was the latest sink. `clk` skew at SS went from 89.0 to 57.5 ps and the
-  latest sink from 346.5 to 322.7 ps, with setup +27.3 ps and hold +8.6 ps
-  after repair, on placement parasitics
-  (`runs/2026-12-26-cts-macro-gates.rst`). Every `scan_en` net of more than
-  24 loads is split by location, since a 78-load net read 340.8 ps of slew
-  once extracted against its estimate of 104 ps
-  (`runs/2026-12-26-scan-enable-split.rst`).
-- ECO (`d63f36d`): repair on the extraction, then only the changed nets are
-  routed again and every other wire is kept. On the routed layout of the
-  tree before the memory clones it took setup from +6.5 to +15.7 ps and hold
-  from -12.1 to +8.0 ps with 21 cells and 27 rerouted nets, in 40 minutes
-  (`runs/2026-12-26-eco-incremental.rst`).
-
-Open: the routed layout of this tree, its ECO and the whole sign-off run on
-them. Frozen power misses 70% after three attempts; the MAC, its
-accumulator and their clock tree run in both states and take 47% of full
-load. `signoff/pending` lists the misses.
-
-Closed: the specification, interface, integration notes and design review
-(`doc/`); the bit-accurate model and its vectors; the RTL of every unit; the
-testbench; constraints for `func` and `shift`; synthesis, scan, floorplan,
-power grid, placement, clock trees, routing, fill, GDS and the hand-off
-views; the project's own checks; `make signoff` from a clean checkout; CI
-(`make ci`).
+- Sign-off: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
+  `99172e7`, with an empty build folder and an empty `HOME`, built every
+  stage in 2 hours 20 minutes and gave SIGNOFF PASS
+  (`runs/2026-12-26-signoff-clean.rst`). `make signoff` in the same build
+  at `06dc941`, whose views are new and whose flow stages are unchanged,
+  gave SIGNOFF PASS again, its record check among the 29 passed, and the
+  own checks ended "all passed or pending". `make signoff` in a clean
+  checkout of the release commit itself, with an empty build folder, and
+  `signoff run --release` run after that commit; their verdicts follow in
+  a record of their own.
+- Closure: setup went from -44.6 ps at SS after the last ECO of `7f2fd59`
+  to +12.0 ps, and the ten test-enable slew misses to none. The steps, each
+  with its record: guard bands at placement, the clock tree and global
+  route, timing-driven placement and Vt swaps in repair
+  (`runs/2026-12-25-closure-place-cts.rst`); `scan_en` buffered by region
+  and every net of more than 24 loads split by location
+  (`runs/2026-12-26-scan-enable-split.rst`); an ICGx5 clone of its gate
+  beside every memory clock pin (`runs/2026-12-26-cts-macro-gates.rst`); an
+  ECO that repairs on the extraction and reroutes only the changed nets
+  (`runs/2026-12-26-eco-incremental.rst`), which found nothing to repair on
+  the release layout.
+- Open: frozen power, 75.4% of full load against 70% after three recorded
+  attempts (`signoff/pending`). The MAC multipliers, their accumulator and
+  their clock tree run in both states and take 42.0% of full load, and
+  with every part that only adaptation uses at zero, frozen would still be
+  74.4% (`runs/2026-12-26-power-release.rst`).
+- Closed: the specification, interface, integration notes and design
+  review (`doc/`); the bit-accurate model and its vectors; the RTL of every
+  unit; the testbench; constraints for `func` and `shift`; synthesis, scan,
+  floorplan, power grid, placement, clock trees, routing, the ECO, fill,
+  GDS and the hand-off views with their check; the project's own checks;
+  `make signoff` from a clean checkout; CI (`make ci`).
 
 RTL freeze: the RTL was frozen at commit `6ed5002`, with the outline fixed
 at 215.190 x 152.280 um of core (219.510 x 156.600 um die, 1.40:1, 54.0% of
 the frozen netlist at the floorplan; 52.6% of the netlist after the MAC
 change). Each later RTL change names the report that is its reason.
 
-Known gaps in the tests: a restart with a delay of 4 or more and data left
-in the alignment words is not run, so a fault in the alignment fill counter
-can go unseen (`runs/2026-12-25-power-attempt-2.rst`); the four-state check
-shows `scan_out` known but not correct (the scan shift check covers that).
-
-## Targets and results
-
-Figures come from the clean build of commit `7f2fd59` (layout, views, the
-sign-off run and the own checks) unless the row names another run;
-`runs/runs.rst` lists every run.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| setup slack, SS 0.63 V 100 C, 5% OCV | not negative | -44.6 ps (46 of 21,891 endpoints, TNS -643.4 ps), extracted; -25.1 ps before the ECO | `runs/2026-12-25-signoff-eco.rst`, `runs/2026-12-25-eco.rst` |
-| hold slack, SS and FF | not negative | +27.7 ps at SS, +5.5 ps at FF | `runs/2026-12-25-signoff-eco.rst` |
-| clock skew | at most 80 ps | `clk` 57.8 / 46.1 / 40.5 ps, `aclk` 21.7 / 17.4 / 15.8 ps at SS / TT / FF, extracted | `scripts/clock_tree.tcl`, `runs/2026-12-25-signoff-eco.rst` |
-| insertion delay, `clk` / `aclk` | at most 350 / 420 ps | 326.1 / 301.8 ps at SS (latest sink), 257.2 / 234.5 ps at TT, extracted | `scripts/clock_tree.tcl`, `runs/2026-12-25-signoff-eco.rst` |
-| SLVT share | at most 35% | 2.1% of logic cells, 1.3% of all instances | `scripts/cell_mix.py`, `runs/2026-12-25-signoff-eco.rst` |
-| flops behind clock gates | at least 85% | 90.3% (9,459 of 10,472) | `scripts/gated_flops.py`, `runs/2026-12-25-signoff-eco.rst` |
-| idle power / full load | at most 15% | 8.9% (4.97 of 55.68 mW, standard cells, TT, extracted, on the routed netlist) | `scripts/power_runs.py`, `runs/2026-12-25-signoff-eco.rst` |
-| frozen power / full load | at most 70% | 79.1% (44.04 of 55.68 mW, as for idle): miss; after three attempts 75.0% at the clock tree (37.75 of 50.30 mW, placement parasitics, `runs/2026-12-25-power-combined.rst`) | `scripts/power_runs.py`, `runs/2026-12-25-signoff-eco.rst`, `runs/2026-12-25-power-attempt-1.rst` to `-3.rst` |
-| static IR drop per rail, 1.25 x full load | at most 3% | VDD 0.85% (5.92 mV), VSS 0.72% (5.05 mV), with the workload run's activity on the routed netlist | `scripts/ir_drop.tcl`, `runs/2026-12-25-signoff-eco.rst` |
-| throughput | one uplink sample every 32 cycles | 32.000 cycles per sample | `runs/2026-12-24-bench-mutants.rst` |
-| uplink latency | at most 5 cycles | 3 cycles | `runs/2026-12-24-bench-mutants.rst` |
-| accumulate | one cycle | one 4:2 level in the carry-save loop | RTL (`pimc_lane`) |
-| no macro enabled while idle, no tap write while frozen | never | held in every testbench run | `runs/2026-12-24-bench-mutants.rst` |
-| outline and utilization | 1.4:1 at 54%, fixed at RTL freeze | 219.51 x 156.60 um, 54.0% at the floorplan, 57.9% after the ECO and fill | `scripts/check_floorplan.py`, `scripts/cell_mix.py` |
-| size | about 50,000 instances (first estimate), corrected to about 120,000 synthesized cells in the plan; sign-off's bar 150,000 | 119,995 synthesized cells, 127,225 logic cells after the ECO; 111,456 synthesized after the MAC change | `runs/2026-12-24-lane-count.rst`, `runs/2026-12-25-signoff-eco.rst`, `runs/2026-12-25-power-attempt-3.rst` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: record; slack and electrical open | `runs/2026-12-25-signoff-eco.rst` |
+Known weaknesses, also in the release notes: a restart with a delay of 4
+or more and data left in the alignment words is not run, so a fault in the
+alignment fill counter can go unseen (`runs/2026-12-25-power-attempt-2.rst`);
+the four-state check shows `scan_out` known but not correct (the scan shift
+check covers that); control mutant 92 survives and is argued equivalent,
+not proven (`runs/2026-12-24-bench-mutants.rst`); `scripts/own_checks.py`
+repeats the targets of the own checks, so the copies could drift; the
+ICGx5 register clones cost 11.3 ps of `clk` skew at the clock tree against
+ICGx2 (`runs/2026-12-26-cts-register-clone-size.rst`, not taken); of the
+982 hold buffers that the memory clock clones added, 834 are not traced.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, integration notes and their generated tables, design review, release notes (draft of the present state) |
+| `doc/` | specification, interface, integration notes and their generated tables, design review, release notes of 1.0 |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-accurate reference model and the vector generator |
 | `tb/` | top-level testbench and the memory models |
@@ -148,7 +129,7 @@ project's build machine. `.ci/run` installs the remaining Debian packages.
 | `make place` | synthesis, scan, floorplan, power grid and placement |
 | `make cts` | clock trees with setup and hold repair at SS and FF |
 | `make route` | global route, repair at SS and FF, detailed route |
-| `make eco` | repair on extracted parasitics of the routed layout, and a second detailed route |
+| `make eco` | repair on extracted parasitics of the routed layout, and a route of the changed nets that keeps every other wire |
 | `make final` | fill of the ECO's database, final database, DEF, netlist and GDS |
 | `make views` | LEF, Liberty at SS, TT and FF, SPEF, netlist, the SDC of each mode and a manifest of their checksums |
 | `make signoff` | every stage to GDS, the hand-off views, `signoff run` and the project's own checks |
@@ -158,9 +139,9 @@ project's build machine. `.ci/run` installs the remaining Debian packages.
 | `make integration-tables` | pin, clock, scan, drop, bump-current and power tables of the integration notes |
 | `python3 tests/test_pimc_model.py` | self-check of the reference model |
 
-Placement is timing-driven (`TIMING_DRIVEN=1`, the default), which adds
-about 50 minutes; `make ci` places without it, so CI's placement figures
-are not the flow's.
+Placement is timing-driven (`TIMING_DRIVEN=1`, the default), and the
+stage took 33 minutes in the clean build of `99172e7`. `make ci` places
+without it, for time, so CI's placement figures are not the flow's.
 
 The flow's stages always run on 8 threads (`FLOW_THREADS` in the Makefile),
 since the placer, the router and repair can give another layout at another
