@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=idle",
       "+test=frozen",
-      "+test=delay +case=delay2,delay255",
+      "+test=delay +case=delay2,delay255,refill",
       "+test=corner",
       "+test=stalls +case=delay2 +seed=3",
       "+test=stalls +case=workload +seed=3",

@@ -264,6 +264,30 @@ def case_modes():
                     "strong uncorrelated uplink at -10 dBFS"}
 
 
+REFILL_ENTRY = 400
+REFILL_EXIT = 480
+
+
+# rst_n and a bypass exit each restart with live downlink samples in every
+# alignment word, since the downlink is never muted, so the words of pairs
+# before the restart must read as zero for exactly D - 2 frames
+def case_refill():
+    writes = [register("CTRL", 0), register("DELAY", 4), register("NCO_INC", 0x0C4A5F13),
+              register("AVG", 0x0302)]
+    stalled = [(REFILL_ENTRY, REGISTER_NAMES["CTRL"], 1), (REFILL_EXIT, REGISTER_NAMES["DELAY"], 60),
+               (REFILL_EXIT, REGISTER_NAMES["CTRL"], 0)]
+
+    # the PIM path is as long as D, which the bypass exit lengthens
+    pairs, uplinks, parts = pim_case(19, 800, writes)
+    _, longer, longer_parts = pim_case(19, 800, writes + [register("DELAY", 60)])
+    uplinks[REFILL_EXIT:] = longer[REFILL_EXIT:]
+    parts["pim"][REFILL_EXIT:] = longer_parts["pim"][REFILL_EXIT:]
+    return {"writes": writes, "pairs": pairs, "uplinks": uplinks, "parts": parts,
+            "stalled_writes": stalled,
+            "what": "D = 4 from rst_n, bypass entered and left in stalls with the downlink live, "
+                    "D = 60 from the bypass exit"}
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -273,13 +297,36 @@ CASES = {
     "corner": case_corner,
     "bypass": case_bypass,
     "modes": case_modes,
+    "refill": case_refill,
 }
 
 
 # model runs
 
+def stalled_bypass(case):
+    """Bypass periods of the CTRL writes made in stalls, as (entry, last sweep, restart).
+
+    In a stall before uplink n every sweep that the accepted samples allow
+    has ended, up to sweep n + 1, and a restart there is at n itself.
+    """
+    periods = []
+    entry = None
+    for n, address, data in case.get("stalled_writes", ()):
+        if address != REGISTER_NAMES["CTRL"]:
+            continue
+        if data & 1 and entry is None:
+            entry = n
+        elif not data & 1 and entry is not None:
+            periods.append((entry, entry + 1, n))
+            entry = None
+    assert entry is None, "a case ends in bypass"
+    return periods
+
+
 def run(case, bypass_events=(), trace=None):
     """trace, if given, gets the TRACED_TAPS as each sweep reads them."""
+    bypass_events = list(bypass_events) + stalled_bypass(case)
+    writes = list(case.get("changes", ())) + list(case.get("stalled_writes", ()))
     registers = Registers()
     model = Pimc(N_LANES, registers)
     for address, data in case["writes"]:
@@ -293,7 +340,7 @@ def run(case, bypass_events=(), trace=None):
             sweep()
 
         model.sweep = traced_sweep
-    cleaned, flags = model.run(case["pairs"], case["uplinks"], bypass_events, case.get("changes", ()))
+    cleaned, flags = model.run(case["pairs"], case["uplinks"], bypass_events, writes)
     return model, cleaned, flags
 
 
@@ -447,6 +494,12 @@ def generate(name, folder):
         lines = [header(name, "writes during traffic: uplink sample number at whose first "
                         "presentation the write is issued, address, data", case["what"])]
         lines += [f"{n:08X} {address:03X} {data:08X}\n" for n, address, data in case["changes"]]
+        (folder / f"{name}.evt").write_text("".join(lines))
+    if "stalled_writes" in case:
+        lines = [header(name, "writes in stalls of every stream: uplink sample number before which "
+                        "the streams stop, with every earlier sample accepted and cleaned, address, data",
+                        case["what"])]
+        lines += [f"{n:08X} {address:03X} {data:08X}\n" for n, address, data in case["stalled_writes"]]
         (folder / f"{name}.evt").write_text("".join(lines))
     if "events" not in case:
         trace = [] if case.get("trace") else None

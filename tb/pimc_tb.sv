@@ -11,6 +11,7 @@ module pimc_tb;
   localparam int READY_LIMIT = 136;
   localparam int RESTART_CANDIDATES = 8;
   localparam int HELD_PAIRS = 8;
+  localparam int ALIGN_WORDS = 256;
   localparam real CARRIER_CYCLES = 1062.5 / 30.72;
   localparam logic [32:0] EMPTY = 33'h1_0000_0000;
   localparam int TRACED = 4;
@@ -1113,8 +1114,76 @@ module pimc_tb;
     power_on();
     apply_cfg();
     wait_clear_done();
-    run_profile(rows - rows / 8, 1'b0);
+    if (evt_count > 0) begin
+      run_stalled_writes();
+    end else begin
+      run_profile(rows - rows / 8, 1'b0);
+    end
     finish_case("after the traffic");
+  endtask
+
+  // writes in stalls of every stream, each issued once every uplink sample
+  // below its number is accepted and cleaned and the sweeps have ended; the
+  // rows before the first stall run twice, the first time into rst_n, so that
+  // the restart finds every alignment word written by the case itself
+  task automatic run_stalled_writes();
+    int stop;
+    int pairs;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] status;
+
+    // rst_n in mid-traffic
+    stop = int'(evt_words[0][31:0]);
+    begin_traffic(SATURATE, stop);
+    wait_accepted(stop - 16);
+    wait_cycles($urandom_range(0, 31));
+    pairs = dl_sent;
+    pulse_rst_n(8);
+    apply_cfg(1'b1);
+    if (pairs < ALIGN_WORDS) begin
+      report($sformatf("rst_n after %0d downlink pairs, before every alignment word is written", pairs));
+    end
+    $display("%s: rst_n after %0d downlink pairs", test_name, pairs);
+
+    for (int i = 0; i < evt_count; i++) begin
+      stop = int'(evt_words[3 * i][31:0]);
+      address = evt_words[3 * i + 1][11:0];
+      data = evt_words[3 * i + 2][31:0];
+      wait_outputs(stop);
+      last_progress = cycle;
+      while (ul_sent != stop || dl_sent != stop) begin
+        @(negedge clk);
+        wait_progress($sformatf("the stall before uplink %0d", stop));
+      end
+      wait_cycles(200);
+
+      if (address == CTRL && !data[0]) begin
+        idle_armed = 1'b0;
+      end
+      reg_write(address, data);
+      if (address == CTRL) begin
+        status = {26'd0, !data[0], 5'd0};
+        for (int poll = 0; poll < 100 && status[5] != data[0]; poll++) begin
+          reg_read(STATUS, status);
+        end
+        if (status[5] != data[0]) begin
+          report($sformatf("CTRL %08h not in effect in the stall before uplink %0d", data, stop));
+        end
+      end
+      if (address == CTRL && data[0]) begin
+        wait_cycles(16);
+        idle_base = enables_now;
+        idle_allow = 0;
+        idle_armed = 1'b1;
+      end
+      $display("%s: %03h written %08h in the stall before uplink %0d", test_name, address, data, stop);
+
+      source_end = (i + 1 < evt_count) ? int'(evt_words[3 * i + 3][31:0]) : rows;
+      last_progress = cycle;
+    end
+    idle_armed = 1'b0;
+    wait_outputs(rows);
   endtask
 
   // gaps, stalls, backpressure and readback with no sweep running

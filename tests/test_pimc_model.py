@@ -162,6 +162,22 @@ class Datapath(unittest.TestCase):
         self.assertFalse(flags[0] or flags[1])
         self.assertTrue(flags[2])
 
+    def test_refill_restart_zeros(self):
+        case = gen_cases.case_refill()
+        model, cleaned, flags = gen_cases.run(case)
+        entry = gen_cases.REFILL_ENTRY
+        restart = gen_cases.REFILL_EXIT
+        self.assertTrue(flags[entry] and flags[entry + 1])
+        self.assertTrue(all(f is None for f in flags[entry + 2:restart]))
+        self.assertEqual(cleaned[entry:restart], case["uplinks"][entry:restart])
+        self.assertFalse(flags[restart] or flags[restart + 1])
+
+        # the taps are kept, and the estimate stays zero up to b[u0 + 60], the first basis
+        # sample formed from a pair after the restart
+        self.assertNotEqual(cleaned[entry - 1], case["uplinks"][entry - 1])
+        self.assertEqual(cleaned[restart:restart + 60], case["uplinks"][restart:restart + 60])
+        self.assertNotEqual(cleaned[restart + 60], case["uplinks"][restart + 60])
+
     def test_frozen_stops_updates(self):
         case = gen_cases.case_frozen()
         model, cleaned, flags = gen_cases.run(case)
