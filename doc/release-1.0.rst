@@ -118,8 +118,10 @@ Known limitations
 Known weaknesses
 ----------------
 
-- A restart with a delay of 4 or more and data left in the alignment words
-  is not run, so a fault in the alignment fill counter can go unseen.
+- No run restarts after bypass with live data in the alignment words, so
+  an alignment fill counter left uncleared in bypass goes unseen (the
+  increment fault named earlier is caught by the delay run, whose second
+  case restarts on the first case's data).
 - The four-state check shows ``scan_out`` known after a shift but not its
   values (the scan shift check compares them).
 - Control mutant 92 (``u_dtd.numerator_slot`` stuck at 1) survives; it is
@@ -133,3 +135,19 @@ Known weaknesses
   (``runs/2026-12-26-cts-register-clone-size.rst``).
 - The memory clock clones added 982 hold buffers at the clock tree; 148 are
   explained by the ICGx5 register clones, and the rest is not traced.
+
+Found after the release
+-----------------------
+
+These entries were added after the released commit; the release itself is
+unchanged.
+
+- The model self-check (``python3 tests/test_pimc_model.py``, not part of
+  ``make ci``) fails its workload convergence test at the released commit,
+  as it has since the workload moved to full-scale carriers: the residual is
+  14.9 dB below the PIM in the last 500 samples against the test's 20 dB,
+  and still falling. It stands in ``tb/pending``
+  (``runs/2026-12-26-model-convergence.rst``).
+- The gap in the alignment fill counter's tests is closed by the refill
+  case (``runs/2026-12-26-alignment-fill-test.rst``), which the RTL of the
+  release passes.

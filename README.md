@@ -88,10 +88,18 @@ at 215.190 x 152.280 um of core (219.510 x 156.600 um die, 1.40:1, 54.0% of
 the frozen netlist at the floorplan; 52.6% of the netlist after the MAC
 change). Each later RTL change names the report that is its reason.
 
-Known weaknesses, also in the release notes: a restart with a delay of 4
-or more and data left in the alignment words is not run, so a fault in the
-alignment fill counter can go unseen (`runs/2026-12-25-power-attempt-2.rst`);
-the four-state check shows `scan_out` known but not correct (the scan shift
+Found after the release commit: the model self-check
+(`python3 tests/test_pimc_model.py`, not part of `make ci`) fails its
+workload convergence test since the workload moved to full-scale carriers,
+with the residual 14.9 dB below the PIM in the last 500 samples against
+the test's 20 dB. It stands in `tb/pending`
+(`runs/2026-12-26-model-convergence.rst`). The alignment fill counter's gap
+in the tests is closed after the release: the refill case restarts with
+live data in every alignment word and catches the counter left uncleared
+in bypass, which the twelve runs of the release missed
+(`runs/2026-12-26-alignment-fill-test.rst`).
+
+Known weaknesses, also in the release notes: the four-state check shows `scan_out` known but not correct (the scan shift
 check covers that); control mutant 92 survives and is argued equivalent,
 not proven (`runs/2026-12-24-bench-mutants.rst`); `scripts/own_checks.py`
 repeats the targets of the own checks, so the copies could drift; the
