@@ -29,7 +29,7 @@ First review
      - high
      - After reset or bypass nothing starts (frame 0 needs the residual of sample -1), and gate-level simulation starts the memories as garbage.
      - Clear sweep of taps and spectra with every ``tready`` low; fill counters make unwritten words read zero; the first two residuals are zero.
-     - ``test=resets``, ``test=modes``
+     - ``test=resets``, ``test=modes``, ``test=delay +case=refill`` (restarts with live data in every alignment word)
    * - R3
      - high
      - Freeze gated the normalizer, so the first frozen residual was never scaled and the schedule stopped; the stale power gave a step 10 to 100 times too large after a freeze.
