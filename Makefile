@@ -200,7 +200,7 @@ runs-final: $(BUILD)/final.odb
 VIEWS := $(BUILD)/views
 TYPICAL_LIB_DIR := $(BUILD)/lib_typical
 TYPICAL_CELL_LIBS := $(wildcard $(NLDM)/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2[0-2]*.lib*)
-VIEW_DATA := $(addprefix $(VIEWS)/$(TOP),.lef _slow.lib _typical.lib _fast.lib .spef .v _func.sdc _shift.sdc)
+VIEW_DATA := $(addprefix $(VIEWS)/$(TOP),.gds .lef _slow.lib _typical.lib _fast.lib .spef .v _func.sdc _shift.sdc)
 VIEW_MANIFEST := $(VIEWS)/$(TOP).manifest
 VIEW_FILES := $(VIEW_DATA) $(VIEW_MANIFEST)
 export TYPICAL_LIB_DIR
@@ -224,6 +224,10 @@ $(BUILD)/$(TOP)_model.sdc: $(SDC) FORCE
 		{ echo "views: $(SDC) should set its loads in one set_load line"; exit 1; }
 	@grep -v -e '^set_driving_cell ' -e '^set_load ' $(SDC) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/views.tcl
 	$(call run_stage,views_lef,VIEW=lef $(OPENROAD) flow/views.tcl)
@@ -353,9 +357,9 @@ $(VIEW_CHECKS)/timing_%.txt: $(BUILD)/final.odb $(VIEWS)/$(TOP).spef $(BUILD)/$(
 VIEW_ARGUMENTS = --top $(TOP) --lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v --spef $(VIEWS)/$(TOP).spef \
 	--sdc $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc --liberty $(addprefix $(VIEWS)/$(TOP)_,slow.lib typical.lib fast.lib) \
 	--timing $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/timing_$(corner).txt) --layout $(VIEW_CHECKS)/layout.txt \
-	--gds $(BUILD)/final.gds --manifest $(VIEW_MANIFEST)
+	--gds $(VIEWS)/$(TOP).gds --manifest $(VIEW_MANIFEST)
 
-check-views: $(VIEW_FILES) $(VIEW_REFERENCES) $(BUILD)/final.gds
+check-views: $(VIEW_FILES) $(VIEW_REFERENCES)
 	$(call own_check,check_views,$(PYTHON) scripts/check_views.py $(VIEW_ARGUMENTS))
 
 # each check must fail on a broken input
@@ -445,7 +449,7 @@ define view_case
 	@echo "check-views-fails: the $(1) case was refused, as it should be"
 endef
 
-check-views-fails: $(VIEW_FILES) $(VIEW_REFERENCES) $(BUILD)/final.gds
+check-views-fails: $(VIEW_FILES) $(VIEW_REFERENCES)
 	$(call view_case,drop-pin,lef,$(TOP).lef,the LEF lacks s_axis_ul_tvalid)
 	$(call view_case,move-pin,lef,$(TOP).lef,the LEF puts s_axis_ul_tdata\[0\] on M[0-9] (.*)$(comma) the database on)
 	$(call view_case,drop-instance,netlist,$(TOP).v,the netlist lacks instance .* of the database)

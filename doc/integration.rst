@@ -269,6 +269,8 @@ Hand-off views
 =====================  ==============================================================
 file                   contents
 =====================  ==============================================================
+``pimc.gds``           the layout, as ``make final`` writes it (the memories are empty
+                       cells named as their LEF macros)
 ``pimc.lef``           abstract: signal pins on M4 and M5, supply pins on the M9
                        straps, M1 to M8 obstructed with a track of clearance at each pin
 ``pimc_slow.lib``      timing model at SS, 0.63 V, 100 C
