@@ -945,8 +945,8 @@ def main():
     if mode_periods["func"] == mode_periods["shift"]:
         problems.append("the func and shift SDCs give the clocks the same periods")
 
-    check_manifest(arguments.manifest, [arguments.lef, arguments.netlist, arguments.spef] + arguments.sdc
-                   + arguments.liberty, problems)
+    check_manifest(arguments.manifest, [arguments.gds, arguments.lef, arguments.netlist, arguments.spef]
+                   + arguments.sdc + arguments.liberty, problems)
     return problems
 
 
