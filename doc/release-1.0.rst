@@ -151,3 +151,6 @@ unchanged.
 - The gap in the alignment fill counter's tests is closed by the refill
   case (``runs/2026-12-26-alignment-fill-test.rst``), which the RTL of the
   release passes.
+- The views folder of the release lacks the GDS, which stays at
+  ``build/pimc/final.gds``. ``make views`` now copies it into the folder and
+  its manifest, and ``check_views`` reads it there.
