@@ -146,7 +146,7 @@ unchanged.
   ``make ci``) fails its workload convergence test at the released commit,
   as it has since the workload moved to full-scale carriers: the residual is
   14.9 dB below the PIM in the last 500 samples against the test's 20 dB,
-  and still falling. It stands in ``tb/pending``
+  and still falling. It stands in ``signoff/pending``
   (``runs/2026-12-26-model-convergence.rst``).
 - The gap in the alignment fill counter's tests is closed by the refill
   case (``runs/2026-12-26-alignment-fill-test.rst``), which the RTL of the

@@ -33,4 +33,5 @@ stands at 17, 16 and 16 bits rms, against 14, 11 and 11 bits before, and
 the case's step register was not changed with the drive. The model
 and the RTL agree bit for bit on this case in every bench run, so the
 finding concerns the algorithm's settings, not the implementation. The test
-stays as it is and the miss stands in ``tb/pending``.
+stays as it is and the miss stands in ``signoff/pending``, under a key of
+the project's own, since the sign-off command takes one list of open items.

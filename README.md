@@ -92,7 +92,7 @@ Found after the release commit: the model self-check
 (`python3 tests/test_pimc_model.py`, not part of `make ci`) fails its
 workload convergence test since the workload moved to full-scale carriers,
 with the residual 14.9 dB below the PIM in the last 500 samples against
-the test's 20 dB. It stands in `tb/pending`
+the test's 20 dB. It stands in `signoff/pending`
 (`runs/2026-12-26-model-convergence.rst`). The alignment fill counter's gap
 in the tests is closed after the release: the refill case restarts with
 live data in every alignment word and catches the counter left uncleared
