@@ -13,7 +13,7 @@ Commit
 =========================  ===============================================================
 item                       state
 =========================  ===============================================================
-released commit            the commit that carries these notes
+released commit            ``364fe68``
 layout                     built by ``make signoff`` in a clean checkout of ``99172e7``,
                            with an empty build folder; no later commit changes an input
                            of a stage up to the GDS
@@ -22,8 +22,9 @@ RTL freeze                 ``6ed5002``; two later RTL changes, each with its pow
 sign-off verdict           SIGNOFF PASS, 28 checks passed (``runs/2026-12-26-signoff-clean.rst``)
 own checks                 all passed or pending at ``06dc941`` (``power_runs`` open on
                            the frozen ratio)
-release run                ``make signoff`` in a clean checkout of the released commit, and
-                           ``signoff run --release``, recorded after it
+release run                ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
+                           ``364fe68``: SIGNOFF PASS under the release bars, own checks all
+                           passed or pending (``runs/2026-12-26-release-run.rst``)
 =========================  ===============================================================
 
 What is signed off

@@ -34,6 +34,7 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-26  99172e7     route      +0.6       0            +7.3   0         0      18,079       2026-12-26-signoff-clean
 12-26  99172e7     eco        +12.0      0            +5.8   --        0      18,079       2026-12-26-signoff-clean
 12-26  99172e7     sign-off   +12.0      0            +5.5   0         0      18,079       2026-12-26-signoff-clean
+12-26  364fe68     sign-off   +12.0      0            +5.5   0         0      18,079       2026-12-26-release-run
 12-26  99172e7     cts        +29.2      0            +8.4   --        --     18,032       2026-12-26-cts-register-clone-size
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 

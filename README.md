@@ -56,10 +56,11 @@ its one listed miss.
   (`runs/2026-12-26-signoff-clean.rst`). `make signoff` in the same build
   at `06dc941`, whose views are new and whose flow stages are unchanged,
   gave SIGNOFF PASS again, its record check among the 29 passed, and the
-  own checks ended "all passed or pending". `make signoff` in a clean
-  checkout of the release commit itself, with an empty build folder, and
-  `signoff run --release` run after that commit; their verdicts follow in
-  a record of their own.
+  own checks ended "all passed or pending". At the release commit
+  `364fe68`, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout
+  with an empty build folder gave SIGNOFF PASS under the release bars (29
+  passed) and own checks "all passed or pending", with the same layout and
+  figures (`runs/2026-12-26-release-run.rst`).
 - Closure: setup went from -44.6 ps at SS after the last ECO of `7f2fd59`
   to +12.0 ps, and the ten test-enable slew misses to none. The steps, each
   with its record: guard bands at placement, the clock tree and global
