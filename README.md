@@ -36,6 +36,7 @@ another run. `runs/runs.rst` lists every run.
 | flops behind clock gates | at least 85% | 90.4% (9,528 of 10,541) | `scripts/gated_flops.py`, `runs/2026-12-26-signoff-clean.rst` |
 | idle power / full load | at most 15% | 10.3% (5.24 of 50.70 mW, standard cells, TT, extracted, on the routed netlist, 99.1% of pins annotated) | `scripts/power_runs.py`, `runs/2026-12-26-power-release.rst` |
 | frozen power / full load | at most 70% | 75.4% (38.22 of 50.70 mW, as for idle): miss, pending after three attempts | `scripts/power_runs.py`, `runs/2026-12-26-power-release.rst`, `runs/2026-12-25-power-attempt-1.rst` to `-3.rst` |
+| memory power | the specification's count, 1.2 mW per 1R1W register file and 0.8 mW per single-port RAM | 11.2 mW at full load, an estimate, since the memory views carry no power data; no memory is enabled in idle | `runs/2026-12-26-power-release.rst` |
 | static IR drop per rail, 1.25 x full load | at most 3% | VDD 0.77% (5.41 mV), VSS 0.68% (4.73 mV), with the workload run's activity on the routed netlist | `scripts/ir_drop.tcl`, `runs/2026-12-26-power-release.rst` |
 | throughput | one uplink sample every 32 cycles | 32.000 cycles per sample | `runs/2026-12-26-signoff-clean.rst` (bench) |
 | uplink latency | at most 5 cycles | 3 cycles, also at the latest downlink phase through both restarts | `runs/2026-12-26-signoff-clean.rst` (bench), `runs/2026-12-25-late-downlink.rst` |
