@@ -199,6 +199,38 @@ stops the update products and the tap write path, while the MAC
 multipliers, the accumulator and their clock tree (21.3 mW) run in both
 states. This split is not renewed by ``make integration-tables``.
 
+Adaptation
+----------
+
+How fast the taps converge depends on the carrier level as well as on the
+step. Lanes 1 and 2 carry the primary product weighted by the power of each
+carrier, so their basis samples are strongly correlated with those of lane 0
+(0.80 to 0.92 in the full-load traffic), and the part of the PIM that the
+lanes must share out between them converges slowly. Lane 0 rises with the
+cube of the carrier amplitude and lanes 1 and 2 with its fifth power. With
+carriers at -12 dBFS rms, lanes 1 and 2 stand 17 to 19 dB below lane 0 and
+take little part, while at full scale they stand 5 to 7 dB below it. The
+running basis power is one sum over the lanes, so it removes their common
+scale only.
+
+With the full-load traffic and the reset step table, the reference model
+cancels the PIM by 14.9 dB over samples 2,500 to 2,999 and by 21.6 dB over
+samples 5,500 to 5,999. The same channel with carriers at -12 dBFS gives
+21.9 dB over samples 2,500 to 2,999. The taps need about 6,000 samples
+(0.2 ms) to reach 20 dB at full drive, and no step setting brings this
+within 3,000.
+
+Where the carriers run near full scale, the step table can be raised by
+half (``STEP[i]`` = 3072(i+1), 49152 at index 15). This reaches 20 dB after
+about 4,500 samples and costs 1.3 dB after 3,000 samples at -12 dBFS. No
+entry should exceed 49152. An estimate uses taps that have seen the
+residuals only up to three samples before, so larger steps converge worse,
+and with every entry at 65535 the full-load traffic is not cancelled at
+all. The detector selects index 12 or 13 in the full-load traffic, because
+the primary basis alone explains less of the uplink at full drive. The
+figures come from model runs recorded in
+``runs/2026-12-26-workload-convergence-cause.rst``.
+
 Supply and bump array
 ---------------------
 
