@@ -95,11 +95,14 @@ Found after the release commit: the model self-check
 workload convergence test since the workload moved to full-scale carriers,
 with the residual 14.9 dB below the PIM in the last 500 samples against
 the test's 20 dB. It stands in `signoff/pending`
-(`runs/2026-12-26-model-convergence.rst`). The alignment fill counter's gap
-in the tests is closed after the release: the refill case restarts with
-live data in every alignment word and catches the counter left uncleared
-in bypass, which the twelve runs of the release missed
-(`runs/2026-12-26-alignment-fill-test.rst`).
+(`runs/2026-12-26-model-convergence.rst`). The cause is the slow
+convergence of the correlated lane basis at full drive, not a fault of the
+design, and the same traffic reaches 20 dB after about 6,000 samples
+(`runs/2026-12-26-workload-convergence-cause.rst`, integration notes).
+The alignment fill counter's gap in the tests is closed after the release:
+the refill case restarts with live data in every alignment word and
+catches the counter left uncleared in bypass, which the twelve runs of the
+release missed (`runs/2026-12-26-alignment-fill-test.rst`).
 
 Known weaknesses, also in the release notes: the four-state check shows `scan_out` known but not correct (the scan shift
 check covers that); control mutant 92 survives and is argued equivalent,
