@@ -31,7 +31,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 	check-scan-shift check-four-state check-clock-tree check-cell-mix check-gated-flops check-power-runs \
 	check-ir-drop check-views check-scan-shift-fails check-four-state-fails check-clock-tree-fails \
 	check-gated-flops-fails check-cell-mix-fails check-views-fails check-own-checks-fails \
-	check-power-runs-fails check-ir-drop-fails check-floorplan check-floorplan-fails \
+	check-power-runs-fails check-ir-drop-fails check-floorplan check-floorplan-fails check-model check-model-fails \
 	power-sources check-power-sources runs-place runs-pictures runs-units runs-congestion runs-ir \
 	power-breakdown power-cts \
 	early bench validate clean FORCE
@@ -553,6 +553,33 @@ check-floorplan-fails: $(BUILD)/placed.odb
 		grep -q "check_floorplan: .* failures" $(BUILD)/bad/check.log && \
 		echo "check-floorplan-fails: the broken floorplan was refused, as it should be"
 
+# the model self-check; a test named after a pending key must fail, on its
+# assertion, and every other test must pass
+check-model:
+	$(PYTHON) scripts/model_check.py tests/test_pimc_model.py signoff/pending
+
+# the model check must refuse a listed test's failure once its row is gone,
+# and a row whose test passes
+MODEL_CASES := $(BUILD)/bad/model
+check-model-fails:
+	@rm -rf $(MODEL_CASES) && mkdir -p $(MODEL_CASES)
+	@grep -q '^workload_converges ' signoff/pending || \
+		{ echo "check-model-fails: signoff/pending has no workload_converges row to take out"; exit 1; }
+	@grep -v '^workload_converges ' signoff/pending > $(MODEL_CASES)/pending_without_row
+	@{ cat signoff/pending; echo 'cordic_table          passes'; } > $(MODEL_CASES)/pending_with_passing_test
+	@! $(PYTHON) scripts/model_check.py tests/test_pimc_model.py $(MODEL_CASES)/pending_without_row \
+		> $(MODEL_CASES)/without_row.log 2>&1
+	@! $(PYTHON) scripts/model_check.py tests/test_pimc_model.py $(MODEL_CASES)/pending_with_passing_test \
+		> $(MODEL_CASES)/passing_test.log 2>&1
+	@grep -h "^FAIL model_check" $(MODEL_CASES)/without_row.log $(MODEL_CASES)/passing_test.log
+	@grep -q "^FAIL model_check: test_pimc_model.Datapath.test_workload_converges failed$$" \
+		$(MODEL_CASES)/without_row.log || \
+		{ echo "check-model-fails: the unlisted failure was not refused"; exit 1; }
+	@grep -q "^FAIL model_check: test_pimc_model.Units.test_cordic_table passed while cordic_table stands in" \
+		$(MODEL_CASES)/passing_test.log || \
+		{ echo "check-model-fails: the row of a passing test was not refused"; exit 1; }
+	@echo "check-model-fails: the unlisted failure and the row of a passing test were refused, as they should be"
+
 validate:
 	signoff validate signoff/$(TOP).toml
 
@@ -564,7 +591,7 @@ early: $(BUILD)/placed.odb
 
 # CI places without the timing-driven iterations, which would triple its time
 ci: TIMING_DRIVEN := 0
-ci: validate bench place check-power-sources early check-floorplan check-floorplan-fails \
+ci: validate check-model bench place check-power-sources early check-floorplan check-floorplan-fails \
 	check-own-checks-fails
 
 clean:

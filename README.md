@@ -91,14 +91,15 @@ the frozen netlist at the floorplan; 52.6% of the netlist after the MAC
 change). Each later RTL change names the report that is its reason.
 
 Found after the release commit: the model self-check
-(`python3 tests/test_pimc_model.py`, not part of `make ci`) fails its
+(`python3 tests/test_pimc_model.py`, then not part of `make ci`) fails its
 workload convergence test since the workload moved to full-scale carriers,
 with the residual 14.9 dB below the PIM in the last 500 samples against
 the test's 20 dB. It stands in `signoff/pending`
-(`runs/2026-12-26-model-convergence.rst`). The alignment fill counter's gap
-in the tests is closed after the release: the refill case restarts with
-live data in every alignment word and catches the counter left uncleared
-in bypass, which the twelve runs of the release missed
+(`runs/2026-12-26-model-convergence.rst`), and `make ci` now runs the
+self-check with that test as an expected failure (`make check-model`). The
+alignment fill counter's gap in the tests is closed after the release: the
+refill case restarts with live data in every alignment word and catches the
+counter left uncleared in bypass, which the twelve runs of the release missed
 (`runs/2026-12-26-alignment-fill-test.rst`).
 
 Known weaknesses, also in the release notes: the four-state check shows `scan_out` known but not correct (the scan shift
@@ -135,7 +136,7 @@ project's build machine. `.ci/run` installs the remaining Debian packages.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, the flow through global placement, the early sign-off run and the floorplan check |
+| `make ci` | the test command: lock, design and testbench checks, the model self-check, the flow through global placement, the early sign-off run and the floorplan check |
 | `make place` | synthesis, scan, floorplan, power grid and placement |
 | `make cts` | clock trees with setup and hold repair at SS and FF |
 | `make route` | global route, repair at SS and FF, detailed route |
@@ -148,6 +149,7 @@ project's build machine. `.ci/run` installs the remaining Debian packages.
 | `make runs-pictures` | placement by unit with the clock trees, global-route congestion, VDD and VSS drop maps (`runs/pictures.rst`) |
 | `make integration-tables` | pin, clock, scan, drop, bump-current and power tables of the integration notes |
 | `python3 tests/test_pimc_model.py` | self-check of the reference model |
+| `make check-model`, `make check-model-fails` | The model self-check as `make ci` runs it. A test named `test_KEY` whose KEY stands in `signoff/pending` runs as an expected failure, and every other test must pass. The check fails when an unlisted test fails, when a listed test passes (its row must then be removed) and when a listed test stops on an error instead of its assertion. `make check-model-fails` shows it refusing a copy of the pending list without the `workload_converges` row, and one with a row for a test that passes. It stays outside CI, since it needs that row. |
 
 Placement is timing-driven (`TIMING_DRIVEN=1`, the default), and the
 stage took 33 minutes in the clean build of `99172e7`. `make ci` places
