@@ -6,8 +6,8 @@ import re
 import sys
 
 import odb
+import targets
 
-SLVT_LIMIT_PCT = 35.0
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
 
 
@@ -19,6 +19,10 @@ def fail(reason):
 def main():
     if len(sys.argv) != 2:
         fail("usage: cell_mix.py DATABASE")
+    try:
+        slvt_limit_pct = targets.value("cell_mix", "slvt_max_pct")
+    except targets.TargetError as error:
+        fail(error)
     path = sys.argv[1]
     if not os.path.isfile(path):
         fail(f"no database {path}")
@@ -75,8 +79,8 @@ def main():
     print(f"core_area_um2 {core_area:.1f}")
     print(f"utilization_pct {100.0 * (cell_area + macro_area) / core_area:.1f}")
 
-    if max(slvt_pct, slvt_all_pct) > SLVT_LIMIT_PCT:
-        fail(f"SLVT is {slvt_pct:.1f}% of the logic cells and {slvt_all_pct:.1f}% of all instances, over {SLVT_LIMIT_PCT:.0f}%")
+    if max(slvt_pct, slvt_all_pct) > slvt_limit_pct:
+        fail(f"SLVT is {slvt_pct:.1f}% of the logic cells and {slvt_all_pct:.1f}% of all instances, over {slvt_limit_pct:.0f}%")
     print("PASS cell_mix")
 
 

@@ -1,8 +1,6 @@
 # DATABASE=ODB openroad -exit -no_init -no_splash -threads 2 scripts/clock_tree.tcl
 # Slow views come from LIB_DIR, typical ones from TYPICAL_LIB_DIR and fast
 # ones from FAST_LIB_DIR. The memories have one view, read into every corner.
-set skew_limit 80.0
-set insertion_limits {clk 350.0 aclk 420.0}
 set macro_clock_terms {clk rclk wclk}
 
 proc fail {reason} {
@@ -50,6 +48,12 @@ proc pin_slew {pin corner} {
 }
 
 set status [catch {
+    source [file join [file dirname [info script]] targets.tcl]
+    set skew_limit [target_value clock_tree clock_skew_max_ps]
+    foreach clock {clk aclk} {
+        dict set insertion_limits $clock [target_value clock_tree clock_insertion_${clock}_max_ps]
+    }
+
     set database [variable_of DATABASE]
     set sdc [variable_of SDC [file join [file dirname [info script]] .. constraints pimc.sdc]]
     set platform [variable_of FLOW_HOME]/platforms/asap7

@@ -5,8 +5,7 @@ import os
 import sys
 
 import odb
-
-MINIMUM_PERCENT = 85.0
+import targets
 
 
 def fail(reason):
@@ -16,6 +15,10 @@ def fail(reason):
 
 if len(sys.argv) != 2:
     fail("usage: gated_flops.py DATABASE")
+try:
+    minimum_pct = targets.value("gated_flops", "gated_flops_min_pct")
+except targets.TargetError as error:
+    fail(error)
 if not os.path.isfile(sys.argv[1]):
     fail(f"no database {sys.argv[1]}")
 database = odb.dbDatabase.create()
@@ -73,6 +76,6 @@ print(f"gated_flops {gated}")
 print(f"gated_flops_pct {share:.1f}")
 if other:
     fail(f"{sum(other.values())} clock pins not traced to a gate or a port")
-if share < MINIMUM_PERCENT:
-    fail(f"{share:.1f}% of flip-flops behind a clock gate, under {MINIMUM_PERCENT:.0f}%")
+if share < minimum_pct:
+    fail(f"{share:.1f}% of flip-flops behind a clock gate, under {minimum_pct:.0f}%")
 print("PASS gated_flops")

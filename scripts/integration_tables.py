@@ -6,11 +6,11 @@ import csv
 import re
 import sys
 
+import targets
+
 CORNERS = ["ss", "tt", "ff"]
 CLOCKS = ["clk", "aclk"]
 SUPPLY_V = 0.7
-DROP_LIMIT_PCT = 3.0
-DROP_SCALE = 1.25
 COPIES = 8
 
 
@@ -146,6 +146,8 @@ def read_bumps(path):
 def supply(layout, bump_path, out, source):
     path = f"{layout}/checks/ir_drop.log"
     values, _, _ = read_keys(path, "ir_drop")
+    scale = targets.value("ir_drop", "load_scale")
+    limit_pct = targets.ir_drop_limit_pct()
     rows = []
     shares = {}
     for rail in ("VDD", "VSS"):
@@ -155,11 +157,11 @@ def supply(layout, bump_path, out, source):
         where = values.get(f"{key}_worst_cell", "").split(",")
         if len(where) != 3:
             raise TableError(f"{path} lacks the place of the worst {rail} drop")
-        shares[rail] = percent / DROP_LIMIT_PCT
-        left = DROP_LIMIT_PCT / 100 * SUPPLY_V * 1000 - millivolts
+        shares[rail] = percent / limit_pct
+        left = limit_pct / 100 * SUPPLY_V * 1000 - millivolts
         rows.append([rail, f"{millivolts:.2f}", f"{percent:.2f}", f"{100 * shares[rail]:.0f}%", f"{left:.2f}",
-                     f"{millivolts / DROP_SCALE:.2f}", f"({float(where[1]):.1f}, {float(where[2]):.1f})"])
-    lines = table(["rail", "drop at 1.25 x full load (mV)", "of 0.7 V (%)", "share of the 3% limit",
+                     f"{millivolts / scale:.2f}", f"({float(where[1]):.1f}, {float(where[2]):.1f})"])
+    lines = table(["rail", f"drop at {scale:g} x full load (mV)", "of 0.7 V (%)", f"share of the {limit_pct:g}% limit",
                    "left above the block (mV)", "drop at full load (mV)", "worst at (um)"], rows)
     write(f"{out}/drop.rst", source, ("integration_tables.py", "``checks/ir_drop.log``"), lines)
 
@@ -168,8 +170,8 @@ def supply(layout, bump_path, out, source):
     for bump in bumps:
         current = float(bump["current_ma"])
         rows.append([bump["rail"], f"({bump['x_um']}, {bump['y_um']})", bump["feed_points"], f"{current:.2f}",
-                     f"{DROP_SCALE * current:.2f}"])
-    lines = table(["rail", "bump centre (um)", "feed points", "full load (mA)", "1.25 x full load (mA)"], rows)
+                     f"{scale * current:.2f}"])
+    lines = table(["rail", "bump centre (um)", "feed points", "full load (mA)", f"{scale:g} x full load (mA)"], rows)
     totals = {}
     for bump in bumps:
         totals[bump["rail"]] = totals.get(bump["rail"], 0.0) + float(bump["current_ma"])
@@ -195,7 +197,9 @@ def power(layout, out, source):
             groups[match.group(1)] = [float(value) for value in match.groups()[1:]]
     names = {"workload": "full load (workload)", "idle": "idle (muted downlink, bypass)",
              "frozen": "frozen (adaptation frozen)"}
-    limits = {"workload": "", "idle": "15%", "frozen": "70%"}
+    limits = {"workload": ""}
+    for run in ("idle", "frozen"):
+        limits[run] = f"{targets.value('power_runs', f'{run}_power_max_pct'):g}%"
     rows = []
     for run, name in names.items():
         if run not in groups:
@@ -237,6 +241,7 @@ def copies(layout, out, source, figures, macros, bumps):
         rails.setdefault(bump["rail"], []).append(float(bump["current_ma"]))
     full = figures["workload"] + macros
     current = full / SUPPLY_V
+    scale = targets.value("ir_drop", "load_scale")
     worst = max(max(values) for values in rails.values())
     rows = [
         ["die area (um2)", f"{area:,.0f}", f"{COPIES * area:,.0f}"],
@@ -248,8 +253,8 @@ def copies(layout, out, source, figures, macros, bumps):
         ["standard cells, idle (mW)", f"{figures['idle']:.2f}", f"{COPIES * figures['idle']:.1f}"],
         ["standard cells, frozen (mW)", f"{figures['frozen']:.2f}", f"{COPIES * figures['frozen']:.1f}"],
         ["current of each rail at full load (mA)", f"{current:.1f}", f"{COPIES * current:.1f}"],
-        ["current of each rail at 1.25 x full load (mA)", f"{DROP_SCALE * current:.1f}",
-         f"{COPIES * DROP_SCALE * current:.1f}"],
+        [f"current of each rail at {scale:g} x full load (mA)", f"{scale * current:.1f}",
+         f"{COPIES * scale * current:.1f}"],
         ["highest bump current at full load (mA)", f"{worst:.2f}", f"{worst:.2f}"],
     ]
     lines = table(["figure", "one copy", f"{COPIES} copies"], rows)
@@ -271,7 +276,7 @@ def main():
         bumps = supply(args.layout, args.bumps, args.out, args.source)
         figures, macros = power(args.layout, args.out, args.source)
         copies(args.layout, args.out, args.source, figures, macros, bumps)
-    except TableError as error:
+    except (TableError, targets.TargetError) as error:
         print(f"FAIL integration_tables: {error}")
         return 1
     print("PASS integration_tables")

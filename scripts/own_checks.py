@@ -4,28 +4,41 @@
 # beyond its target stands in the pending list itself. A failure that no key
 # beyond a target explains (a crash, a broken chain, a view problem), a key
 # beyond its target that is not listed, and a log without a verdict line fail.
+# The targets are those that the checks read (scripts/targets.py).
 import re
 import sys
 
+import targets
+
 # judged keys of each check, with the targets that the check itself applies
-TARGETS = {
-    "scan_shift": [("scan_shift_errors", "max", 0)],
-    "four_state": [("four_state_unknown_outputs", "max", 0), ("four_state_unknown_scan_out_bits", "max", 0)],
-    "clock_tree": [(r"clock_insertion_clk_[a-z]+_ps", "max", 350), (r"clock_insertion_aclk_[a-z]+_ps", "max", 420),
-                   (r"clock_skew_a?clk_[a-z]+_ps", "max", 80)],
-    "cell_mix": [("slvt_pct", "max", 35), ("slvt_all_instances_pct", "max", 35)],
-    "gated_flops": [("gated_flops_pct", "min", 85), (r"flops_clocked_from_\S+", "max", 0)],
-    "power_runs": [("idle_power_pct", "max", 15), ("frozen_power_pct", "max", 70),
-                   ("activity_pins_pct", "min", 95)],
-    "ir_drop": [("ir_drop_vdd_pct", "max", 3), ("ir_drop_vss_pct", "max", 3)],
-    "check_views": [],
-}
+try:
+    TARGETS = {
+        "scan_shift": [("scan_shift_errors", "max", 0)],
+        "four_state": [("four_state_unknown_outputs", "max", 0), ("four_state_unknown_scan_out_bits", "max", 0)],
+        "clock_tree": [(r"clock_insertion_clk_[a-z]+_ps", "max",
+                        targets.value("clock_tree", "clock_insertion_clk_max_ps")),
+                       (r"clock_insertion_aclk_[a-z]+_ps", "max",
+                        targets.value("clock_tree", "clock_insertion_aclk_max_ps")),
+                       (r"clock_skew_a?clk_[a-z]+_ps", "max", targets.value("clock_tree", "clock_skew_max_ps"))],
+        "cell_mix": [(key, "max", targets.value("cell_mix", "slvt_max_pct"))
+                     for key in ("slvt_pct", "slvt_all_instances_pct")],
+        "gated_flops": [("gated_flops_pct", "min", targets.value("gated_flops", "gated_flops_min_pct")),
+                        (r"flops_clocked_from_\S+", "max", 0)],
+        "power_runs": [("idle_power_pct", "max", targets.value("power_runs", "idle_power_max_pct")),
+                       ("frozen_power_pct", "max", targets.value("power_runs", "frozen_power_max_pct")),
+                       ("activity_pins_pct", "min", targets.value("power_runs", "activity_pins_min_pct"))],
+        "ir_drop": [(key, "max", targets.ir_drop_limit_pct()) for key in ("ir_drop_vdd_pct", "ir_drop_vss_pct")],
+        "check_views": [],
+    }
+except targets.TargetError as error:
+    print(f"FAIL own_checks: {error}")
+    sys.exit(1)
 
 
-def beyond(values, targets):
+def beyond(values, judged):
     """Keys whose value misses its target, or cannot be read as a number."""
     keys = []
-    for pattern, kind, limit in targets:
+    for pattern, kind, limit in judged:
         for key, value in values.items():
             if not re.fullmatch(pattern, key):
                 continue
@@ -48,7 +61,7 @@ for line in open(pending_file):
         pending.add(fields[0])
 
 failures = 0
-for check, targets in TARGETS.items():
+for check, judged in TARGETS.items():
     try:
         text = open(f"{folder}/{check}.log").read()
     except OSError:
@@ -62,7 +75,7 @@ for check, targets in TARGETS.items():
         failures += 1
         continue
     verdict, name, reason = verdicts[-1]
-    missed = beyond(values, targets)
+    missed = beyond(values, judged)
     unlisted = [key for key in missed if key not in pending]
 
     # a pass with a key beyond its target means the check and this table disagree

@@ -12,13 +12,13 @@ import subprocess
 import sys
 import time
 
+import targets
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 NLDM = f"{FLOW_HOME}/platforms/asap7/lib/NLDM"
 MACRO_MW = {"fakeregfile_32x46": 1.2, "fakeregfile_128x64": 1.2, "fakeram7_256x32": 0.8}
 RUNS = ("workload", "idle", "frozen")
-LIMIT_PCT = {"idle": 15.0, "frozen": 70.0}
-ANNOTATED_MIN_PCT = 95.0
 WINDOW_NS = 10000.0
 OPEN_BEFORE_NS = 100.0
 SCOPE = "pimc_tb/dut"
@@ -333,6 +333,8 @@ def power(out, odb, lib_dir, saifs, spef):
 def main():
     if len(sys.argv) not in (4, 5):
         raise Failure("usage: power_runs.py ODB NETLIST OUT [SPEF]")
+    limits = {name: targets.value("power_runs", f"{name}_power_max_pct") for name in ("idle", "frozen")}
+    annotated_min = targets.value("power_runs", "activity_pins_min_pct")
     odb, netlist, out = (os.path.abspath(path) for path in sys.argv[1:4])
     spef = os.path.abspath(sys.argv[4]) if len(sys.argv) == 5 else ""
     for path in (odb, netlist) + ((spef,) if spef else ()):
@@ -356,7 +358,7 @@ def main():
     print(f"power_full_mw {full:.3f}")
     print(f"power_idle_mw {results['idle']['cells_mw']:.3f}")
     print(f"power_frozen_mw {results['frozen']['cells_mw']:.3f}")
-    ratios = {name: 100.0 * results[name]["cells_mw"] / full for name in LIMIT_PCT}
+    ratios = {name: 100.0 * results[name]["cells_mw"] / full for name in limits}
     print(f"idle_power_pct {ratios['idle']:.1f}")
     print(f"frozen_power_pct {ratios['frozen']:.1f}")
     annotated = min(result["annotated_pct"] for result in results.values())
@@ -370,9 +372,9 @@ def main():
              f"{windows[name][0]} to {windows[name][1]} ns")
 
     misses = [f"{name} at {ratios[name]:.1f}% of full load, limit {limit:.0f}%"
-              for name, limit in LIMIT_PCT.items() if ratios[name] > limit]
-    if annotated < ANNOTATED_MIN_PCT:
-        misses.append(f"{annotated:.1f}% of pins annotated, at least {ANNOTATED_MIN_PCT:.0f}% needed")
+              for name, limit in limits.items() if ratios[name] > limit]
+    if annotated < annotated_min:
+        misses.append(f"{annotated:.1f}% of pins annotated, at least {annotated_min:.0f}% needed")
     if misses:
         print(f"FAIL power_runs: {'; '.join(misses)}")
         return 1
@@ -383,6 +385,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (Failure, OSError, subprocess.CalledProcessError) as error:
+    except (Failure, targets.TargetError, OSError, subprocess.CalledProcessError) as error:
         print(f"FAIL power_runs: {error}")
         sys.exit(1)

@@ -102,13 +102,17 @@ refill case restarts with live data in every alignment word and catches the
 counter left uncleared in bypass, which the twelve runs of the release missed
 (`runs/2026-12-26-alignment-fill-test.rst`).
 
-Known weaknesses, also in the release notes: the four-state check shows `scan_out` known but not correct (the scan shift
-check covers that); control mutant 92 survives and is argued equivalent,
-not proven (`runs/2026-12-24-bench-mutants.rst`); `scripts/own_checks.py`
-repeats the targets of the own checks, so the copies could drift; the
-ICGx5 register clones cost 11.3 ps of `clk` skew at the clock tree against
-ICGx2 (`runs/2026-12-26-cts-register-clone-size.rst`, not taken); of the
-982 hold buffers that the memory clock clones added, 834 are not traced.
+Known weaknesses, also in the release notes: the four-state check shows
+`scan_out` known but not correct (the scan shift check covers that);
+control mutant 92 survives and is argued equivalent, not proven
+(`runs/2026-12-24-bench-mutants.rst`); the ICGx5 register clones cost
+11.3 ps of `clk` skew at the clock tree against ICGx2
+(`runs/2026-12-26-cts-register-clone-size.rst`, not taken); of the 982 hold
+buffers that the memory clock clones added, 834 are not traced. The release
+notes also name the targets that `scripts/own_checks.py` repeated from each
+own check. Since the release, the own checks, `scripts/own_checks.py` and
+the integration tables read them from `signoff/targets.toml`, and the drop
+limit from the locked limits file.
 
 ## Layout of the repository
 
@@ -122,7 +126,7 @@ ICGx2 (`runs/2026-12-26-cts-register-clone-size.rst`, not taken); of the
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | analysis and the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration, locked limits, targets of the own checks, pending items |
 | `runs/` | run table, run records, report excerpts, layout pictures |
 
 ## Tools
