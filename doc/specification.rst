@@ -468,6 +468,26 @@ insertion delay. They are read at every corner, so SS binds, over every
 register and macro clock pin, with the insertion delay taken as the latest
 arrival.
 
+Targets
+-------
+
+The implementation targets below are judged on the routed layout by the
+project's own checks, which read them from ``signoff/targets.toml``. Timing,
+slew, antennas, DRC and LVS are judged by the sign-off command against its
+limits file, and the static drop by both.
+
+==========================================  ===========================================
+target                                      value
+==========================================  ===========================================
+clock skew, each clock, every corner        at most 80 ps over every register and macro clock pin
+insertion delay, latest sink                at most 350 ps on ``clk``, 420 ps on ``aclk``
+SLVT share                                  at most 35% of instances
+flip-flops behind a clock gate              at least 85%
+idle power (power runs)                     at most 15% of full load
+frozen power (power runs)                   at most 70% of full load
+static IR drop, each rail                   at most 3% at 1.25 times full-load power
+==========================================  ===========================================
+
 Units
 -----
 
