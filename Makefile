@@ -129,7 +129,7 @@ $(FAST_LIB_DIR)/views: $(FAST_CELL_LIBS)
 		*.gz) zcat $$lib > $(FAST_LIB_DIR)/$$(basename $$lib .gz) ;; *) cp $$lib $(FAST_LIB_DIR)/ ;; esac; done
 	@touch $@
 
-$(BUILD)/cts.inputs: $(BUILD)/placed.odb $(SDC) flow/corners.tcl flow/scan_enable.tcl flow/cts.tcl $(LIB_DIR)/.inputs FORCE
+$(BUILD)/cts.inputs: $(BUILD)/placed.odb $(SDC) flow/corners.tcl flow/scan_enable.tcl flow/scan_reorder.tcl flow/cts.tcl $(LIB_DIR)/.inputs FORCE
 	$(checksums)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs $(LIB_DIR)/views $(FAST_LIB_DIR)/views

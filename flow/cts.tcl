@@ -236,8 +236,8 @@ proc gate_sinks {gate} {
 # clone's net once the tree is built. An ICGx2 took about 70 ps to drive
 # one macro clock pin at SS, an ICGx5 about 45 ps. One clone driving both
 # clock pins of a register file left 86.5 ps of slew at SS on the far one.
-# The clones for registers below take the same ICGx5, and the first gate of
-# each family stays an ICGx2.
+# The register clones are created from the same master and sized for their
+# groups below.
 set clone_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 proc macro_clone {gate family macro x y index} {
     set block [ord::get_db_block]
@@ -346,6 +346,32 @@ foreach gate $gates {
     incr clones [split_gate $gate]
 }
 puts [format "cts: %d gates, %d clones added" [llength $gates] $clones]
+
+# gates sized for their groups
+# A gate now drives its flops without a buffer between, so its size follows
+# its load, which keeps the gates' delays close at about 45 ps at SS. The
+# macro clones keep the ICGx5, which one macro clock pin needs.
+set gate_sizes {8 ICGx2 20 ICGx3 30 ICGx4}
+set size_count {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    if {$sinks == 0} {
+        continue
+    }
+    set size ICGx5
+    foreach {most name} $gate_sizes {
+        if {$sinks <= $most} {
+            set size $name
+            break
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    dict incr size_count $size
+}
+puts "cts: gates by size $size_count"
 
 # scan_en nets split by location
 # The placement estimate gave the scan_en nets about 150 ps of slew at SS,
@@ -467,7 +493,17 @@ foreach inst [$block getInsts] {
         dict set gate_clocks [$inst getName] [[[$inst findITerm CLK] getNet] getName]
     }
 }
+# Each gate and clone drives its own group of sinks directly, so the tree is
+# built on the two root nets only. Below the gates the builder had added a
+# buffer and about 2.4 leaf buffers for every gate, 1,771 BUFx12 in all,
+# which took 11.6 mW of the workload's 50.7 mW in release 1.0
+# (runs/2026-12-26-power-budget.rst).
+set root_nets {}
+foreach clock {clk aclk} {
+    lappend root_nets [[[$block findBTerm $clock] getNet] getName]
+}
 clock_tree_synthesis -root_buf $clock_buffer_cell -buf_list $clock_buffer_cell \
+    -clk_nets $root_nets \
     -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 30 \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
@@ -704,6 +740,11 @@ if {[[$port_buffer findITerm A] getNet] eq "NULL"} {
 }
 report_tree built
 
+# the chain file of placement is rewritten with the chains' new ends
+source [file dirname [info script]]/scan_reorder.tcl
+reorder_scan_chains $out/scan_chains.txt
+estimate_parasitics -placement
+
 # electrical repair
 # scan_en is held constant in both modes and would be left unbuffered, so it
 # is freed for the repair, with the margins of placement.
@@ -720,7 +761,9 @@ repair_timing -setup -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -max_passes
 # hold buffers may be the platform's delay cells, which the *xp* pattern bars
 set_dont_use *_ASAP7_75t_SL
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -max_utilization 70
+# Hold repair keeps 20 ps of setup. Without it, a delay cell on a flop output
+# that also feeds a detector path took that path from 26.7 to 6.7 ps.
+repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 20 -max_utilization 70
 
 # legal placement
 detailed_placement
