@@ -419,7 +419,9 @@ Test
 
 Full scan with ``SDFH*`` flip-flops (only QN, so a chain inverts between
 cells), 16 chains stitched by location: chains 0 to 13 on ``clk``, 14 and 15
-on ``aclk``. ``scan_en`` drives every clock gate's test enable. The scan ports
+on ``aclk``. Once the clock tree is built, each chain keeps its flip-flops
+and ends, and its flip-flops are reordered so that those on one clock net
+follow each other, which keeps clock skew off most scan steps. ``scan_en`` drives every clock gate's test enable. The scan ports
 stand in the RTL with ``scan_out`` tied low, and the chains are inserted
 after synthesis.
 
@@ -452,16 +454,19 @@ signal layers         M2 to M7 (clocks M4 to M7)
 supply                M1, M2 rails, M5 to M7 straps every 2.7 um, M8 and M9 under the bumps
 ====================  ==================================================================
 
-Both clock trees start at a BUFx24 beside their port and are built from SLVT
-BUFx12 cells. Before the tree is built, a synthesized clock gate below a
-unit's root gate is moved onto the root gate's clock, with an AND of the two
-enables, so that no register is behind more than one gate. Each gate is then
-split into clones that share its clock, enable and test enable, one beside
-each group of at most 40 sinks within 15 um. All gates are SLVT ``ICGx2``.
-The macros' clock pins are taken off before the tree and each is driven
-afterwards by a buffer of its own beside the macro, from the leaf of its own
-gate nearest to it. A chain of buffers ahead of the ``aclk`` port buffer
-brings the mean arrival of ``aclk`` to that of ``clk``.
+Both clock trees start at a BUFx24 beside their port. Before the tree is
+built, a synthesized clock gate below a unit's root gate is moved onto the
+root gate's clock, with an AND of the two enables, so that no register is
+behind more than one gate. Each gate is then split into clones that share
+its clock, enable and test enable: one at the centre of each group of at
+most 40 registers within 15 um, and one beside each macro clock pin that it
+clocks. Each gate or clone drives its group with no buffer below it, and is
+sized for the group (``ICGx2`` up to 8 registers, ``ICGx3`` up to 20,
+``ICGx4`` up to 30, ``ICGx5`` above, and ``ICGx5`` for a macro clock pin),
+all SLVT. The tree builder then buffers only the two root nets, with SLVT
+BUFx12 cells, to the gates and to the registers that no gate clocks. A
+chain of buffers ahead of the ``aclk`` port buffer brings the mean arrival
+of ``aclk`` to that of ``clk``.
 
 The targets are 80 ps of skew and 350 ps (``clk``) or 420 ps (``aclk``) of
 insertion delay. They are read at every corner, so SS binds, over every
