@@ -18,7 +18,17 @@ history and tap register files; blue: detector register files.
 
 ## Targets and results
 
-The design is **signed off**: `make signoff` in a clean checkout of
+Release 1.1 is in progress on main. Its clock tree lets each clock gate
+drive its registers with no buffer below it and reorders the scan chains
+by clock net (`runs/2026-12-26-cts-power.rst`,
+`runs/2026-12-26-hold-buffers.rst`). At the clock tree this takes full
+load from 50.42 to 39.82 mW and the hold buffers from 2,095 to 419, with
+frozen power at 75.1% of full load. Its routed layout has not been signed
+off yet, so the table below still gives release 1.0's figures. Release 1.0
+rebuilds from its commit, `364fe68`, by `make signoff` in a clean checkout
+of it.
+
+Release 1.0 is **signed off**: `make signoff` in a clean checkout of
 `99172e7`, with an empty build folder, gave **SIGNOFF PASS** in both modes
 (`runs/2026-12-26-signoff-clean.rst`). Frozen power misses its target and
 stands in `signoff/pending`. Figures come from that build's layout, which
