@@ -34,7 +34,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 	check-power-runs-fails check-ir-drop-fails check-floorplan check-floorplan-fails \
 	power-sources check-power-sources runs-place runs-pictures runs-units runs-congestion runs-ir \
 	power-breakdown power-cts \
-	early bench validate clean FORCE
+	early bench validate clean proof-mutant92 proof-mutant92-fails FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -561,6 +561,53 @@ bench:
 
 early: $(BUILD)/placed.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.odb
+
+# Equivalence proof of control mutant 92, outside CI. The variant every_use is
+# the bad input: the same proof on a mutant that differs, which must fail.
+PROOF := $(BUILD)/proof-mutant92
+PROOF_GENERATED := pimc_dtd_mutant92.sv zero_start.svh same_state.svh
+PROOF_VARIANT ?= drawn
+SBY ?= sby
+
+define proof_task
+	@rm -rf $(PROOF)/$(1)
+	@echo "$(1): log in $(PROOF)/$(1).log"
+	@cd formal/mutant92 && MUTANT92_GENERATED=$(abspath $(PROOF))/every_use-sources \
+		nice $(SBY) -d $(abspath $(PROOF))/$(1) mutant92.sby $(1) > $(abspath $(PROOF))/$(1).log 2>&1; \
+		echo "$(1): sby returned $$?, status $$(cat $(abspath $(PROOF))/$(1)/status 2>/dev/null || echo missing)"
+	@grep -E "summary: (engine|successful|counterexample|  failed)|DONE" $(PROOF)/$(1).log | sed 's/^SBY [^]]*\] //'
+endef
+
+proof-mutant92:
+	@mkdir -p $(PROOF)
+	$(PYTHON) formal/mutant92/make_sources.py $(PROOF)/$(PROOF_VARIANT)-sources --variant $(PROOF_VARIANT)
+ifeq ($(PROOF_VARIANT),drawn)
+	@for name in $(PROOF_GENERATED); do cmp -s formal/mutant92/$$name $(PROOF)/drawn-sources/$$name || \
+		{ echo "proof-mutant92: formal/mutant92/$$name is not what make_sources.py writes from rtl/"; exit 1; }; done
+endif
+	$(call proof_task,$(PROOF_VARIANT))
+	@grep -q "^PASS 0 " $(PROOF)/$(PROOF_VARIANT)/status && \
+		grep -q "successful proof by k-induction" $(PROOF)/$(PROOF_VARIANT).log || \
+		{ echo "proof-mutant92: the $(PROOF_VARIANT) mutant was not proved equivalent"; exit 1; }
+ifeq ($(PROOF_VARIANT),drawn)
+	$(call proof_task,reach)
+	@grep -q "^FAIL 2 " $(PROOF)/reach/status && test -s $(PROOF)/reach/engine_0/trace.vcd || \
+		{ echo "proof-mutant92: no trace from the zero start reaches the case the proof is about"; exit 1; }
+endif
+	@echo "proof-mutant92: the $(PROOF_VARIANT) mutant changes no output, memory pin or register but operand_large"
+
+proof-mutant92-fails:
+	@mkdir -p $(PROOF)
+	@! $(MAKE) --no-print-directory proof-mutant92 PROOF_VARIANT=every_use > $(PROOF)/every_use.make.log 2>&1 || \
+		{ cat $(PROOF)/every_use.make.log; echo "proof-mutant92-fails: the every_use mutant passed"; exit 1; }
+	@cat $(PROOF)/every_use.make.log
+	@grep -q "^FAIL 2 " $(PROOF)/every_use/status || \
+		{ echo "proof-mutant92-fails: the every_use proof ended without a counterexample"; exit 1; }
+	$(call proof_task,every_use_pins)
+	@grep -q "^FAIL 2 " $(PROOF)/every_use_pins/status && \
+		grep -q "summary:   failed assertion .* at miter.sv:" $(PROOF)/every_use_pins.log || \
+		{ echo "proof-mutant92-fails: the every_use mutant showed nothing at the outputs or memory pins"; exit 1; }
+	@echo "proof-mutant92-fails: the every_use mutant was refused, as it should be"
 
 # CI places without the timing-driven iterations, which would triple its time
 ci: TIMING_DRIVEN := 0
