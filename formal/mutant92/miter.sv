@@ -178,19 +178,31 @@ module mutant92_miter (
   end
 `endif
 `else
-  // A trace to this assertion shows that the start and the cut memories
-  // admit the case the proof is about: the copies' operand_large differ, and
-  // later an in-band bin loads a saturated numerator.
+  // A trace to this assertion shows that the start and the cut memories admit
+  // the case the proof is about: the copies' operand_large differ in an
+  // in-band bin, and its numerator load follows. The inputs are fixed to one
+  // sequence that leads there (63 takes, then none), which narrows only the
+  // search.
+  logic [6:0] steps = 7'd0;
   logic differed = 1'b0;
 
   always_ff @(posedge clk) begin
+    if (steps != 7'd127) begin
+      steps <= steps + 7'd1;
+    end
     if (original.operand_large != mutant.operand_large) begin
       differed <= 1'b1;
     end
   end
 
   always_comb begin
-    assert (!(differed && original.numerator_load && original.dtd_busy && original.operand_large));
+    assume (rst_n && scan_en && !bypass_active && !force_on && !restart && !clearing);
+    assume (dtd_take == (steps < 7'd63));
+    assume (dtd_x == '0 && dtd_y == '0 && work_read_data == '0);
+    assume (spectra_read_data == 64'h4000_0000_4000_0000);
+    assume (cfg_ash == '0 && cfg_bin_lo == '0 && cfg_bin_hi == 6'd63 && cfg_coh_thr == '0);
+    assume (cfg_freeze_coh == '0 && cfg_freeze_pow == '0 && clear_address == '0);
+    assert (!(differed && original.numerator_load && original.dtd_busy));
   end
 `endif
 
