@@ -36,6 +36,14 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-26  99172e7     sign-off   +12.0      0            +5.5   0         0      18,079       2026-12-26-signoff-clean
 12-26  364fe68     sign-off   +12.0      0            +5.5   0         0      18,079       2026-12-26-release-run
 12-26  99172e7     cts        +29.2      0            +8.4   --        --     18,032       2026-12-26-cts-register-clone-size
+12-26  a9dace0     cts        +16.1      0            +9.0   --        --     17,624       2026-12-26-cts-power
+12-26  a9dace0     cts        +2.0       0            +8.0   --        --     17,622       2026-12-26-cts-power
+12-26  a9dace0     cts        +28.7      0            +8.9   --        --     17,502       2026-12-26-cts-power
+12-26  a9dace0     cts        +6.7       0            +7.6   --        --     17,492       2026-12-26-hold-buffers
+12-26  56fbeb0     cts        +26.7      0            +7.6   --        --     17,492       2026-12-26-cts-power
+12-26  a9dace0     eco        +8.4       0            +2.2   --        0      17,638       2026-12-26-cts-power
+12-26  a9dace0     placement  --         --           --     --        --     --           2026-12-26-lane-regions
+12-26  a9dace0     placement  --         --           --     --        --     --           2026-12-26-lane-regions
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -43,5 +51,13 @@ first row ran the flow of ``55ad849`` without its setup repair, on the RTL
 of ``094a940``. The row of ``2ee49c9`` placed without timing-driven
 placement, for the power measurement. The ECO row of ``2ee49c9`` tested the
 ECO stage of ``d63f36d`` on the routed layout of that tree; the ECO rows
-give extracted figures. The last row is a trial of the clock tree with
-ICGx2 register clones on the placed database of ``99172e7``, not taken.
+give extracted figures. The row of ``99172e7`` after the release run is a
+trial of the clock tree with ICGx2 register clones on the placed database
+of ``99172e7``, not taken. The rows of ``a9dace0`` ran variants of the
+clock tree of release 1.1 on the same placed database, outside the
+repository: gates driving their registers, then with a list of buffer
+sizes, with an LVT tree, and with the scan chains reordered before hold
+repair kept its setup margin. The tree of ``56fbeb0`` is the one taken.
+The ECO row of ``a9dace0`` routed and extracted the first of these
+variants, and the two placement rows of ``a9dace0`` are the lane regions,
+whose legalization failed.
