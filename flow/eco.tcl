@@ -78,11 +78,38 @@ if {$step eq "repair"} {
     report_check_types -max_slew -max_capacitance -violators
     set slews [sta::max_slew_violation_count]
     set caps [sta::max_capacitance_violation_count]
+
+    # clock gates sized for their routed wires
+    # The tree sizes each gate by its register count. Routed, a few groups'
+    # wires gave up to 66.6 ps of clock-pin slew at TT against the
+    # specification's 60 ps (runs/2026-12-26-clock-slew-eco.rst), so a gate
+    # whose registers see more than 62 ps at SS (at most about 52 ps at TT on
+    # that layout) takes the next size up. The bound is in the constraints'
+    # time unit, ps.
+    set gate_slew_bound_ps 62.0
+    set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+    set slow_gates {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(ICG[^_]*)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+            }
+        }
+        set next [lindex $gate_sizes [expr {[lsearch $gate_sizes $size] + 1}]]
+        if {$worst > $gate_slew_bound_ps && [lsearch $gate_sizes $size] >= 0 && $next ne ""} {
+            lappend slow_gates [list $inst ${next}_ASAP7_75t_$vt $worst]
+        }
+    }
     puts "eco pass $pass start: setup violations [sta::endpoint_violation_count max],\
         hold violations [sta::endpoint_violation_count min], slew violations $slews,\
-        capacitance violations $caps"
+        capacitance violations $caps, clock gates over the slew bound [llength $slow_gates]"
     if {$pass > $passes || ([sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
-        && $slews == 0 && $caps == 0)} {
+        && $slews == 0 && $caps == 0 && ![llength $slow_gates])} {
         exit
     }
 
@@ -125,6 +152,13 @@ if {$step eq "repair"} {
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -max_utilization 72
     set_case_analysis 0 [get_ports scan_en]
+
+    foreach gate $slow_gates {
+        lassign $gate inst master worst
+        puts [format "eco pass %d: %s %s to %s, %.1f ps at its registers" $pass [$inst getName] \
+            [[$inst getMaster] getName] $master $worst]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
 
     # only new and resized cells move in legalisation
     set kept {}

@@ -35,3 +35,15 @@ module ICGx5_ASAP7_75t_SL (input wire CLK, input wire ENA, input wire SE, output
   always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
   assign GCLK = CLK & enabled;
 endmodule
+
+module ICGx6p67DC_ASAP7_75t_SL (input wire CLK, input wire ENA, input wire SE, output wire GCLK);
+  reg enabled;
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx8DC_ASAP7_75t_SL (input wire CLK, input wire ENA, input wire SE, output wire GCLK);
+  reg enabled;
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
