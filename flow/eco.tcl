@@ -136,22 +136,28 @@ if {$step eq "repair"} {
     # No incremental global route is kept open here: resizing a cell under
     # one stopped repair with GRT-0703 on this layout. The route session
     # routes globally instead.
-    # The session starts with every cell allowed, and repair_design took the
-    # HB1xp67 delay cells as wire buffers on the worst paths of an earlier
-    # ECO, so the weak and delay cells are barred first.
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL* *_ASAP7_75t_SL}
-    unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 15 -cap_margin 10
-    set_case_analysis 0 [get_ports scan_en]
-    unset_dont_use *_ASAP7_75t_SL
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
-    repair_timing -setup -sequence "vt_swap,sizeup,buffer" -max_passes 10000 \
-        -setup_margin 15 -max_utilization 72
-    set_dont_use *_ASAP7_75t_SL
-    unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -max_utilization 72
-    set_case_analysis 0 [get_ports scan_en]
+    # Repair runs only on a violation. With nothing to repair, a setup
+    # repair to its margin crashed in a cell swap (signal 11 in
+    # grt::GlobalRouter::addDirtyNet) on the 1.1 layout, where only clock
+    # gates were to be resized.
+    if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $slews || $caps} {
+        # The session starts with every cell allowed, and repair_design took the
+        # HB1xp67 delay cells as wire buffers on the worst paths of an earlier
+        # ECO, so the weak and delay cells are barred first.
+        set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL* *_ASAP7_75t_SL}
+        unset_case_analysis [get_ports scan_en]
+        repair_design -slew_margin 15 -cap_margin 10
+        set_case_analysis 0 [get_ports scan_en]
+        unset_dont_use *_ASAP7_75t_SL
+        set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
+        repair_timing -setup -sequence "vt_swap,sizeup,buffer" -max_passes 10000 \
+            -setup_margin 15 -max_utilization 72
+        set_dont_use *_ASAP7_75t_SL
+        unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+        unset_case_analysis [get_ports scan_en]
+        repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -max_utilization 72
+        set_case_analysis 0 [get_ports scan_en]
+    }
 
     foreach gate $slow_gates {
         lassign $gate inst master worst
