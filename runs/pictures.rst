@@ -2,7 +2,10 @@ Layout pictures
 ===============
 
 The pictures are drawn from the databases of the clean build of commit
-``99172e7``, the build of the sign-off run in ``2026-12-26-signoff-clean``.
+``99172e7``, the build of the sign-off run in ``2026-12-26-signoff-clean``,
+except the placement by unit, which is drawn from the clock-tree database
+of the clean build of ``ca89b51`` (release 1.1's tree,
+``2026-12-26-clock-slew-eco``).
 ``make runs-pictures`` draws them again from the build in ``build/pimc``
 and copies them here. The drop maps need the maps that ``make check-ir-drop``
 writes, and that check needs the workload activity of ``make check-power-runs``.
@@ -13,8 +16,10 @@ Placement after the clock trees (``cts.odb``, ``scripts/layout_image.py
 --units``), every logic cell coloured by its unit, with the clock buffers
 (black), the clock gates (red) and a line from each clock net's driver to
 every buffer and gate that it drives. The nets from the last buffers and
-gates to the flip-flops are not drawn. A cell takes the unit of its instance
-name (108,139 cells). The 3,728 cells without a unit in their name (repair,
+gates to the flip-flops are not drawn. The tree has 204 buffers, against
+2,029 in release 1.0, since each gate now drives its flip-flops itself. A
+cell takes the unit of its instance name (108,400 cells). The 2,050 cells
+without a unit in their name (repair,
 hold, tie and port buffers, and the ``scan_en`` tree) take the unit of most
 of the cells on their signal nets, repeated until no cell changes. The four
 tie cells that hold the AXI4-Lite response codes low stay grey, and tap
