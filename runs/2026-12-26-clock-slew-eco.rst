@@ -1,0 +1,63 @@
+Clock-pin slew on the routed 1.1 layout
+=======================================
+
+``make signoff SIGNOFF_FLAGS="--record --release"`` in a clean checkout of
+``ca89b51``, with an empty build folder and an empty ``HOME``, built every
+stage from synthesis to the hand-off views. The placed database was the
+same, byte for byte, as release 1.0's, and the clock-tree database the same
+as the chosen variant of ``2026-12-26-cts-power``. The sign-off command
+then refused the two flags together::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so ``signoff run signoff/pimc.toml -j 8 --record`` ran on its own in the
+same build, and the own checks of that ``make signoff`` ran beside it. Every
+check but one passed::
+
+    FAIL  clocks       14 of 16 items passed, 1038 s
+            fail slew/func/TT: 66.552 ps (at most 60), u_filter/g_lane[0].u_lane/imag_sum_6[20]$_DFF_P_/CLK; 24 of 10541 pins over
+            fail slew/shift/TT: 66.552 ps (at most 60), u_filter/g_lane[0].u_lane/imag_sum_6[20]$_DFF_P_/CLK; 24 of 10541 pins over
+    SIGNOFF FAIL pimc (not signed off): 27 passed; failed: clocks
+
+Cause
+-----
+
+The limits give 60 ps of slew at the registers' clock pins at TT. In 1.0 a
+leaf buffer drove about eight registers and the worst pin read 46 ps. In
+1.1 each gate drives up to 40 registers itself, and the tree stage sizes it
+by their count alone. A script run outside the repository read the slew at
+every gate's registers on the routed and extracted layout, at TT and at SS,
+each corner in a session of its own:
+
+=================================================  ==========  =====  =========  =========
+gate                                               cell        sinks  TT         SS
+=================================================  ==========  =====  =========  =========
+``u_filter/g_lane[0].u_lane/_9699__clone6``        ICGx5       37     66.6 ps    79.5 ps
+``u_filter/u_cancel/_5808_``                       ICGx5       36     64.3 ps    78.6 ps
+``u_filter/g_lane[2].u_lane/u_update_gate.u_icg_clone3``  ICGx4  28  58.4 ps    76.1 ps
+``u_dtd/_16286_``                                  ICGx5       38     55.6 ps    72.3 ps
+=================================================  ==========  =====  =========  =========
+
+Two gates break the limit and two more stand within 5 ps of it. The ratio
+of SS to TT slew at a gate's registers lies between 1.20 and 1.38, lowest
+where the wire dominates. 34 gates read more than 62 ps at SS, and with a
+ratio of at least 1.2 each gate below that bound reads at most about 52 ps
+at TT.
+
+Fix
+---
+
+The ECO stage, which runs on the routed database with extracted
+parasitics, now gives every gate whose registers see more than 62 ps at SS
+the next size up (``ICGx2``, ``ICGx3``, ``ICGx4``, ``ICGx5``,
+``ICGx6p67DC``, ``ICGx8DC``), then legalizes the resized gates with every
+other cell held and routes again only the nets that changed, as its repair
+passes already did. The gate models of the project's own simulations gained
+the two larger cells.
+
+The first run of the changed stage stopped in its setup repair, which ran
+because the pass was no longer empty: with setup at +12.4 ps and nothing
+violated, the repair to its 15 ps margin swapped a cell and crashed
+(signal 11 in ``grt::GlobalRouter::addDirtyNet``). Repair now runs only
+when setup, hold, slew or capacitance is violated, as the stage's exit
+test already required.

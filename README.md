@@ -18,15 +18,21 @@ history and tap register files; blue: detector register files.
 
 ## Targets and results
 
-Release 1.1 is in progress on main. Its clock tree lets each clock gate
-drive its registers with no buffer below it and reorders the scan chains
-by clock net (`runs/2026-12-26-cts-power.rst`,
-`runs/2026-12-26-hold-buffers.rst`). At the clock tree this takes full
-load from 50.42 to 39.82 mW and the hold buffers from 2,095 to 419, with
-frozen power at 75.1% of full load. Its routed layout has not been signed
-off yet, so the table below still gives release 1.0's figures. Release 1.0
-rebuilds from its commit, `364fe68`, by `make signoff` in a clean checkout
-of it.
+Release 1.1 is in progress on main and is **not signed off**. Its clock
+tree lets each clock gate drive its registers with no buffer below it,
+sized for their count, and reorders the scan chains by clock net after the
+tree (`runs/2026-12-26-cts-power.rst`, `runs/2026-12-26-hold-buffers.rst`).
+`make signoff` in a clean checkout of `ca89b51`, with an empty build
+folder, built every stage, and the sign-off run of that build with
+`--record` passed 27 checks and failed one: 24 register clock pins read up
+to 66.6 ps of slew at TT against the 60 ps limit. On that routed layout
+full load is 40.02 mW against release 1.0's 50.70 mW, idle 11.2% and frozen
+75.0% of full load (`runs/2026-12-26-clock-slew-eco.rst`). The ECO now
+resizes the clock gates for their routed wires (`f70d3c2`). Its run on
+that build had resized 34 gates and was still routing when this commit was
+made, so no layout of the current flow is signed off yet. The table below
+still gives release 1.0's figures. Release 1.0 rebuilds from its commit,
+`364fe68`, by `make signoff` in a clean checkout of it.
 
 Release 1.0 is **signed off**: `make signoff` in a clean checkout of
 `99172e7`, with an empty build folder, gave **SIGNOFF PASS** in both modes
@@ -116,17 +122,41 @@ the refill case restarts with live data in every alignment word and
 catches the counter left uncleared in bypass, which the twelve runs of the
 release missed (`runs/2026-12-26-alignment-fill-test.rst`).
 
-Known weaknesses, also in the release notes: the four-state check shows
-`scan_out` known but not correct (the scan shift check covers that);
-control mutant 92 survives and is argued equivalent, not proven
-(`runs/2026-12-24-bench-mutants.rst`); the ICGx5 register clones cost
-11.3 ps of `clk` skew at the clock tree against ICGx2
-(`runs/2026-12-26-cts-register-clone-size.rst`, not taken); of the 982 hold
-buffers that the memory clock clones added, 834 are not traced. The release
-notes also name the targets that `scripts/own_checks.py` repeated from each
-own check. Since the release, the own checks, `scripts/own_checks.py` and
-the integration tables read them from `signoff/targets.toml`, and the drop
-limit from the locked limits file.
+Known weaknesses of release 1.0, as its release notes give them, and what
+has become of them on main:
+
+- The four-state check shows `scan_out` known but not correct (the scan
+  shift check covers that). Unchanged.
+- Control mutant 92 survived and was argued equivalent. It now has an
+  equivalence proof by k-induction from the zero start
+  (`make proof-mutant92`, `runs/2026-12-26-mutant-92-proof.rst`). From an
+  arbitrary start the two copies differed in one detector register, and
+  whether that reaches an output was not checked. The sign-off's mutant
+  check still counts it as a survivor, since the locked testbench cannot
+  gain a test.
+- `scripts/own_checks.py` repeated the targets of the own checks. The own
+  checks, `scripts/own_checks.py` and the integration tables now read them
+  from `signoff/targets.toml`, which cites the specification's Targets
+  section, and the drop limit from the locked limits file.
+- The ICGx5 register clones and the 834 untraced hold buffers belong to
+  the 1.0 tree. In the 1.1 tree nine delay cells in ten were traced to
+  scan steps between clock nets, and the chains are now ordered by clock
+  net (`runs/2026-12-26-hold-buffers.rst`).
+
+Power work for release 1.1, each with its record:
+
+- Budget before any run (`runs/2026-12-26-power-budget.rst`): the parts
+  that the physical design owns take 17.0 mW of full load, but even at
+  zero they leave frozen power at 73.3%, since most of them also stop when
+  adaptation stops.
+- Attempt 1, the clock tree built for power: taken, full load 50.42 to
+  39.82 mW at the tree, frozen 75.1% (`runs/2026-12-26-cts-power.rst`).
+  Buffer lists of several sizes and an LVT tree were tried and not taken.
+- Attempt 2, the hold buffers traced to their cause: taken, 2,095 to 419
+  delay cells at the tree (`runs/2026-12-26-hold-buffers.rst`).
+- Attempt 3, lane regions: legalization failed in two placements, and the
+  read buses that the regions would shorten carry about 0.1 mW a lane of
+  standard-cell power; not taken (`runs/2026-12-26-lane-regions.rst`).
 
 ## Layout of the repository
 
@@ -167,6 +197,7 @@ project's build machine. `.ci/run` installs the remaining Debian packages.
 | `make runs-pictures` | placement by unit with the clock trees, global-route congestion, VDD and VSS drop maps (`runs/pictures.rst`) |
 | `make integration-tables` | pin, clock, scan, drop, bump-current and power tables of the integration notes |
 | `python3 tests/test_pimc_model.py` | self-check of the reference model |
+| `make proof-mutant92`, `make proof-mutant92-fails` | The equivalence proof of control mutant 92 (SymbiYosys, k-induction on smtbmc with Z3, from the zero start), outside CI, about 3 minutes; the second target shows it refusing a mutant that differs |
 | `make check-model`, `make check-model-fails` | The model self-check as `make ci` runs it. A test named `test_KEY` whose KEY stands in `signoff/pending` runs as an expected failure, and every other test must pass. The check fails when an unlisted test fails, when a listed test passes (its row must then be removed) and when a listed test stops on an error instead of its assertion. `make check-model-fails` shows it refusing a copy of the pending list without the `workload_converges` row, and one with a row for a test that passes. It stays outside CI, since it needs that row. |
 
 Placement is timing-driven (`TIMING_DRIVEN=1`, the default), and the
