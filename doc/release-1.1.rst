@@ -52,7 +52,7 @@ Changes since 1.0
   integration notes (``runs/2026-12-26-workload-convergence-cause.rst``).
 
 Figures of the ``ca89b51`` layout
---------------------------------
+---------------------------------
 
 Routed and extracted, from the sign-off run with ``--record`` and the own
 checks of the same build (``runs/2026-12-26-clock-slew-eco.rst``). They are
@@ -61,16 +61,17 @@ not a release's figures, since the clock check failed.
 =====================================  ==============================================
 figure                                 value
 =====================================  ==============================================
-setup and hold                         the sign-off's slack check passed at SS, TT
-                                       and FF; the ECO stage read +12.4 ps setup and
-                                       +0.9 ps hold on its own extraction
+setup slack, SS / TT / FF              +12.4 / +107.4 / +130.0 ps
+hold slack, SS / TT / FF               +18.7 / +11.0 / +0.9 ps
 ``clk`` skew and latest sink, SS       58.4 ps, 288.2 ps
 ``aclk`` skew and latest sink, SS      37.4 ps, 282.5 ps
 clock-pin slew, TT                     66.6 ps, 24 of 10,541 register pins over 60 ps
 worst ``scan_en`` slew, SS             238.7 ps (limit 320 ps)
 SLVT share                             1.2% of logic cells
 flops behind clock gates               90.4% (9,528 of 10,541)
-router violations                      0
+router and DRC violations              0
+logic cells                            103,285 (114,539 in 1.0)
+signal wire                            584,759 um
 =====================================  ==============================================
 
 
@@ -159,7 +160,6 @@ Known weaknesses
   values (the scan shift check compares them).
 - Of the 419 delay cells, 237 stand on scan steps that still change clock
   net; ordering those steps by clock arrival was not tried.
-- Hold on the ``ca89b51`` layout read +0.9 ps on the ECO stage's own
-  extraction, against +5.8 ps for 1.0. The ECO repairs hold only below
-  0 ps, so the margin is thin, and the sign-off's hold figures of that run
-  were not read into these notes.
+- Hold at FF on the ``ca89b51`` layout is +0.9 ps in the sign-off run,
+  against +5.5 ps for 1.0. The ECO repairs hold only below 0 ps, so the
+  margin is thin.
