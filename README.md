@@ -34,6 +34,15 @@ made, so no layout of the current flow is signed off yet. The table below
 still gives release 1.0's figures. Release 1.0 rebuilds from its commit,
 `364fe68`, by `make signoff` in a clean checkout of it.
 
+| standard-cell power, TT, routed and extracted | 1.0 (`99172e7`) | 1.1 candidate (`ca89b51`) |
+|---|---|---|
+| full load | 50.70 mW | 40.02 mW |
+| idle | 5.24 mW (10.3%) | 4.47 mW (11.2%) |
+| frozen | 38.22 mW (75.4%) | 30.03 mW (75.0%) |
+| clock-tree buffers, delay cells of hold repair | 2,029, 2,174 | 204, 419 (at the tree) |
+
+The release notes of the candidate are in `doc/release-1.1.rst`.
+
 Release 1.0 is **signed off**: `make signoff` in a clean checkout of
 `99172e7`, with an empty build folder, gave **SIGNOFF PASS** in both modes
 (`runs/2026-12-26-signoff-clean.rst`). Frozen power misses its target and
