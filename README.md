@@ -39,7 +39,7 @@ still gives release 1.0's figures. Release 1.0 rebuilds from its commit,
 | full load | 50.70 mW | 40.02 mW |
 | idle | 5.24 mW (10.3%) | 4.47 mW (11.2%) |
 | frozen | 38.22 mW (75.4%) | 30.03 mW (75.0%) |
-| clock-tree buffers, delay cells of hold repair | 2,029, 2,174 | 204, 419 (at the tree) |
+| clock-tree buffers, delay cells of hold repair | 2,029, 2,174 | 204, 439 |
 
 The release notes of the candidate are in `doc/release-1.1.rst`.
 
