@@ -61,3 +61,24 @@ violated, the repair to its 15 ps margin swapped a cell and crashed
 (signal 11 in ``grt::GlobalRouter::addDirtyNet``). Repair now runs only
 when setup, hold, slew or capacitance is violated, as the stage's exit
 test already required.
+
+State of the fixed stage's run
+------------------------------
+
+The changed stage ran on a copy of the ``ca89b51`` build, at ``f70d3c2``,
+whose other stages were unchanged. Its first pass resized the 34 gates::
+
+    eco pass 1 start: setup violations 0, hold violations 0, slew violations 0, capacitance violations 0, clock gates over the slew bound 34
+    eco pass 1: u_filter/g_lane\[0\].u_lane/_9699__clone6 ICGx5_ASAP7_75t_SL to ICGx6p67DC_ASAP7_75t_SL, 79.5 ps at its registers
+    eco pass 1: u_filter/u_cancel/_5808_ ICGx5_ASAP7_75t_SL to ICGx6p67DC_ASAP7_75t_SL, 78.6 ps at its registers
+    eco pass 1: 34 cells new, resized or moved, 113 nets touched, 113 wires destroyed
+    worst slack max 1.3
+    worst slack min -10.5
+
+The last two lines are on placement parasitics for the 113 touched nets
+and extracted ones for the rest, so the hold figure is not yet the
+layout's. The detailed route of the touched nets stopped once on DRT-1231
+and started again, as the stage provides. The second pass, which extracts
+the new wires and repairs what they break, and the sign-off run after it
+had not finished when this record was written. Whether the resized gates
+meet 60 ps at TT, and what they do to hold, is therefore not known.
