@@ -44,6 +44,10 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-26  a9dace0     eco        +8.4       0            +2.2   --        0      17,638       2026-12-26-cts-power
 12-26  a9dace0     placement  --         --           --     --        --     --           2026-12-26-lane-regions
 12-26  a9dace0     placement  --         --           --     --        --     --           2026-12-26-lane-regions
+12-26  ca89b51     cts        +26.7      0            +7.6   --        --     17,492       2026-12-26-clock-slew-eco
+12-26  ca89b51     route      +1.0       0            +3.7   0         0      17,496       2026-12-26-clock-slew-eco
+12-26  ca89b51     eco        +12.4      0            +0.9   --        0      17,496       2026-12-26-clock-slew-eco
+12-26  ca89b51     sign-off   +12.4      0            +0.9   0         0      17,496       2026-12-26-clock-slew-eco
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -60,4 +64,5 @@ sizes, with an LVT tree, and with the scan chains reordered before hold
 repair kept its setup margin. The tree of ``56fbeb0`` is the one taken.
 The ECO row of ``a9dace0`` routed and extracted the first of these
 variants, and the two placement rows of ``a9dace0`` are the lane regions,
-whose legalization failed.
+whose legalization failed. The rows of ``ca89b51`` are its clean build with
+the 1.1 tree, whose sign-off run failed only on clock-pin slew.
