@@ -136,11 +136,13 @@ if {$step eq "repair"} {
     # No incremental global route is kept open here: resizing a cell under
     # one stopped repair with GRT-0703 on this layout. The route session
     # routes globally instead.
-    # Repair runs only on a violation. With nothing to repair, a setup
+    # Each repair runs only on its own violation. With setup met, a setup
     # repair to its margin crashed in a cell swap (signal 11 in
-    # grt::GlobalRouter::addDirtyNet) on the 1.1 layout, where only clock
-    # gates were to be resized.
-    if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $slews || $caps} {
+    # grt::GlobalRouter::addDirtyNet) on the 1.1 layout, once with nothing
+    # violated and once with one hold violation.
+    set setup_violated [expr {[sta::worst_slack -max] < 0}]
+    set hold_violated [expr {[sta::worst_slack -min] < 0}]
+    if {$slews || $caps || $setup_violated} {
         # The session starts with every cell allowed, and repair_design took the
         # HB1xp67 delay cells as wire buffers on the worst paths of an earlier
         # ECO, so the weak and delay cells are barred first.
@@ -148,10 +150,14 @@ if {$step eq "repair"} {
         unset_case_analysis [get_ports scan_en]
         repair_design -slew_margin 15 -cap_margin 10
         set_case_analysis 0 [get_ports scan_en]
+    }
+    if {$setup_violated} {
         unset_dont_use *_ASAP7_75t_SL
         set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
         repair_timing -setup -sequence "vt_swap,sizeup,buffer" -max_passes 10000 \
             -setup_margin 15 -max_utilization 72
+    }
+    if {$hold_violated} {
         set_dont_use *_ASAP7_75t_SL
         unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
         unset_case_analysis [get_ports scan_en]
