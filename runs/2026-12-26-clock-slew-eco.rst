@@ -82,3 +82,15 @@ and started again, as the stage provides. The second pass, which extracts
 the new wires and repairs what they break, and the sign-off run after it
 had not finished when this record was written. Whether the resized gates
 meet 60 ps at TT, and what they do to hold, is therefore not known.
+
+The second pass then started::
+
+    eco pass 2 start: setup violations 0, hold violations 1, slew violations 0, capacitance violations 0, clock gates over the slew bound 3
+
+One hold violation let the repairs run, and the setup repair, with setup
+met at +1.9 ps but 7 endpoints under its 15 ps margin, crashed in the same
+cell swap (signal 11 in ``grt::GlobalRouter::addDirtyNet``). The stage now
+runs each repair only on its own violation, so this pass would have run
+the hold repair alone. That change has not been run yet. Three of the 34
+gates were still over the bound after one step up, and would take the
+next size in the second pass.
