@@ -94,3 +94,20 @@ runs each repair only on its own violation, so this pass would have run
 the hold repair alone. That change has not been run yet. Three of the 34
 gates were still over the bound after one step up, and would take the
 next size in the second pass.
+
+The changed stage's repair session alone was then run by hand on the
+first pass's routed database and extraction (``ECO_STEP=repair
+ECO_PASS=2``), outside the build::
+
+    eco pass 2 start: setup violations 0, hold violations 1, slew violations 0, capacitance violations 0, clock gates over the slew bound 3
+    [INFO RSZ-0046] Found 20 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    eco pass 2: u_filter/g_lane\[2\].u_lane/_9706_ ICGx6p67DC_ASAP7_75t_SL to ICGx8DC_ASAP7_75t_SL, 68.4 ps at its registers
+    eco pass 2: 23 cells new, resized or moved, 52 nets touched, 12 wires destroyed
+    worst slack max 1.9
+    worst slack min 7.7
+
+The hold repair ran alone and did not crash. On the first pass's
+extraction the worst hold was -0.7 ps and setup +1.9 ps, so the resized
+gates cost the layout about 10 ps of setup at SS (+12.4 ps before). The
+route of this pass, the third pass's check and the sign-off were not run.
