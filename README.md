@@ -28,10 +28,14 @@ folder, built every stage, and the sign-off run of that build with
 to 66.6 ps of slew at TT against the 60 ps limit. On that routed layout
 full load is 40.02 mW against release 1.0's 50.70 mW, idle 11.2% and frozen
 75.0% of full load (`runs/2026-12-26-clock-slew-eco.rst`). The ECO now
-resizes the clock gates for their routed wires (`f70d3c2`). Its run on
-that build had resized 34 gates and was still routing when this commit was
-made, so no layout of the current flow is signed off yet. The table below
-still gives release 1.0's figures. Release 1.0 rebuilds from its commit,
+resizes the clock gates for their routed wires and runs each repair only
+on its own violation (`f70d3c2`, `ab6cafc`). On a copy of that build its
+first pass resized 34 gates, and its second pass, before the last change,
+crashed in a setup repair; the changed repair session, run by hand on the
+first pass's database, repaired hold alone and resized three more gates.
+The whole stage has not been run to the end with the last change, so no
+layout of the current flow is signed off yet. The table below still gives
+release 1.0's figures. Release 1.0 rebuilds from its commit,
 `364fe68`, by `make signoff` in a clean checkout of it.
 
 | standard-cell power, TT, routed and extracted | 1.0 (`99172e7`) | 1.1 candidate (`ca89b51`) |
