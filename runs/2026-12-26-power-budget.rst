@@ -78,3 +78,21 @@ attempts go ahead for full-load power, which attempt 1 lowers by about a
 fifth, and for the timing and hold results that they bring. Frozen power
 is expected to stay in the pending list, with its best figure and this
 budget as its limit.
+
+Power script
+------------
+
+For 1.1, ``scripts/power_runs.py`` reads its targets and its annotation
+floor from ``signoff/targets.toml`` instead of its own constants, and
+measures as before. It was run again on the release layout (``final.odb``
+and the hand-off netlist of the clean build of ``99172e7``) and gave the
+release figures exactly::
+
+    power_full_mw 50.704
+    power_idle_mw 5.243
+    power_frozen_mw 38.221
+    idle_power_pct 10.3
+    frozen_power_pct 75.4
+    activity_pins_pct 99.1
+
+``scripts/power_breakdown.py`` was not changed.
