@@ -4,7 +4,7 @@ set reports $out/reports
 file mkdir $reports
 set flow [file dirname [info script]]
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "passes"}]
-set passes 2
+set passes 3
 
 # repair passes
 # Every step runs in an OpenROAD session of its own. Extraction in the
@@ -79,13 +79,16 @@ if {$step eq "repair"} {
     set slews [sta::max_slew_violation_count]
     set caps [sta::max_capacitance_violation_count]
 
-    # clock gates sized for their routed wires
+    # clock gates sized and placed for their routed wires
     # The tree sizes each gate by its register count. Routed, a few groups'
     # wires gave up to 66.6 ps of clock-pin slew at TT against the
     # specification's 60 ps (runs/2026-12-26-clock-slew-eco.rst), so a gate
     # whose registers see more than 62 ps at SS (at most about 52 ps at TT on
-    # that layout) takes the next size up. The bound is in the constraints'
-    # time unit, ps.
+    # that layout) takes the next size up. A gate of the largest size that is
+    # still over the bound moves to the median of its registers: one such
+    # gate sat at a corner of its registers' box, 21 um from the farthest,
+    # and read 60.3 ps at TT after its last step up. The bound is in the
+    # constraints' time unit, ps.
     set gate_slew_bound_ps 62.0
     set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
     set slow_gates {}
@@ -95,14 +98,32 @@ if {$step eq "repair"} {
             continue
         }
         set worst 0.0
+        set xs {}
+        set ys {}
         foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
             if {[$iterm isInputSignal]} {
                 set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+                set box [[$iterm getInst] getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
             }
         }
-        set next [lindex $gate_sizes [expr {[lsearch $gate_sizes $size] + 1}]]
-        if {$worst > $gate_slew_bound_ps && [lsearch $gate_sizes $size] >= 0 && $next ne ""} {
+        if {$worst <= $gate_slew_bound_ps} {
+            continue
+        }
+        set index [lsearch $gate_sizes $size]
+        if {$index < 0} {
+            error "eco: clock gate [$inst getName] is a $master, which has no place in the size list"
+        }
+        set next [lindex $gate_sizes [expr {$index + 1}]]
+        if {$next ne ""} {
             lappend slow_gates [list $inst ${next}_ASAP7_75t_$vt $worst]
+        } else {
+            set middle [expr {[llength $xs] / 2}]
+            set box [$inst getBBox]
+            set x [expr {[lindex [lsort -integer $xs] $middle] - ([$box xMax] - [$box xMin]) / 2}]
+            set y [expr {[lindex [lsort -integer $ys] $middle] - ([$box yMax] - [$box yMin]) / 2}]
+            lappend slow_gates [list $inst [list $x $y] $worst]
         }
     }
     puts "eco pass $pass start: setup violations [sta::endpoint_violation_count max],\
@@ -166,17 +187,24 @@ if {$step eq "repair"} {
     }
 
     foreach gate $slow_gates {
-        lassign $gate inst master worst
-        puts [format "eco pass %d: %s %s to %s, %.1f ps at its registers" $pass [$inst getName] \
-            [[$inst getMaster] getName] $master $worst]
-        $inst swapMaster [[ord::get_db] findMaster $master]
+        lassign $gate inst target worst
+        if {[llength $target] == 2} {
+            puts [format "eco pass %d: %s %s moved from %s to %s, the median of its registers, %.1f ps at them" \
+                $pass [$inst getName] [[$inst getMaster] getName] [$inst getLocation] $target $worst]
+            $inst setLocation {*}$target
+        } else {
+            puts [format "eco pass %d: %s %s to %s, %.1f ps at its registers" $pass [$inst getName] \
+                [[$inst getMaster] getName] $target $worst]
+            $inst swapMaster [[ord::get_db] findMaster $target]
+        }
     }
 
-    # only new and resized cells move in legalisation
+    # only new, resized and moved cells move in legalisation
     set kept {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[info exists placed($name)] && [lindex $placed($name) 0] eq [[$inst getMaster] getName]
+        if {[info exists placed($name)]
+            && $placed($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
             && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend kept $inst
