@@ -4,7 +4,7 @@ set reports $out/reports
 file mkdir $reports
 set flow [file dirname [info script]]
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "passes"}]
-set passes 3
+set passes 4
 
 # repair passes
 # Every step runs in an OpenROAD session of its own. Extraction in the
@@ -186,12 +186,22 @@ if {$step eq "repair"} {
         set_case_analysis 0 [get_ports scan_en]
     }
 
+    # The registers around a gate's median leave no gap for it, and
+    # legalization with every other cell held put the first such gate back
+    # where it was. The cells within two of its widths and one row of its
+    # new place are therefore free to move in legalization.
+    set freed {}
     foreach gate $slow_gates {
         lassign $gate inst target worst
         if {[llength $target] == 2} {
             puts [format "eco pass %d: %s %s moved from %s to %s, the median of its registers, %.1f ps at them" \
                 $pass [$inst getName] [[$inst getMaster] getName] [$inst getLocation] $target $worst]
             $inst setLocation {*}$target
+            set box [$inst getBBox]
+            set width [expr {[$box xMax] - [$box xMin]}]
+            set height [expr {[$box yMax] - [$box yMin]}]
+            lappend freed [list [expr {[$box xMin] - 2 * $width}] [expr {[$box yMin] - $height}] \
+                [expr {[$box xMax] + 2 * $width}] [expr {[$box yMax] + $height}]]
         } else {
             puts [format "eco pass %d: %s %s to %s, %.1f ps at its registers" $pass [$inst getName] \
                 [[$inst getMaster] getName] $target $worst]
@@ -199,11 +209,20 @@ if {$step eq "repair"} {
         }
     }
 
-    # only new, resized and moved cells move in legalisation
+    # only new, resized and moved cells, and the cells near a moved gate,
+    # move in legalisation
     set kept {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[info exists placed($name)]
+        set near 0
+        set box [$inst getBBox]
+        foreach window $freed {
+            lassign $window x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                set near 1
+            }
+        }
+        if {!$near && [info exists placed($name)]
             && $placed($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
             && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
