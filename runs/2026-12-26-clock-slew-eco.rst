@@ -111,3 +111,8 @@ The hold repair ran alone and did not crash. On the first pass's
 extraction the worst hold was -0.7 ps and setup +1.9 ps, so the resized
 gates cost the layout about 10 ps of setup at SS (+12.4 ps before). The
 route of this pass, the third pass's check and the sign-off were not run.
+
+The whole stage ran to the end later, at ``4700013``, on a copy of the
+``ca89b51`` build. Its sign-off left 3 pins at 60.3 ps, all on a gate
+that was already at the largest size. The stage's fix for that, and its
+sign-off, are in ``2026-12-27-clock-gate-median``.

@@ -1,11 +1,13 @@
 Layout pictures
 ===============
 
-The pictures are drawn from the databases of the clean build of commit
-``99172e7``, the build of the sign-off run in ``2026-12-26-signoff-clean``,
-except the placement by unit, which is drawn from the clock-tree database
-of the clean build of ``ca89b51`` (release 1.1's tree,
-``2026-12-26-clock-slew-eco``).
+The drop maps are drawn from the databases of the clean build of commit
+``99172e7``, the build of the sign-off run in ``2026-12-26-signoff-clean``
+(release 1.0). The placement by unit and the congestion map are drawn from
+the clock-tree and routed databases of the clean build of ``ca89b51``
+(``2026-12-26-clock-slew-eco``), which the release 1.1 candidate keeps up
+to its ECO. The final layout (``final.png``, shown in the README) is the
+candidate's, from the build of ``2026-12-27-clock-gate-median``.
 ``make runs-pictures`` draws them again from the build in ``build/pimc``
 and copies them here. The drop maps need the maps that ``make check-ir-drop``
 writes, and that check needs the workload activity of ``make check-power-runs``.
@@ -33,10 +35,11 @@ Global-route usage against capacity in the routed database (``routed.odb``,
 in the gcell grid, for M2 to M4 and for M5 to M7, with the macros outlined.
 The router counts the tracks that macros, power straps and the layer
 adjustment take as used, so the macros show full on M2 to M4. M2 to M4 use
-61.6% of their tracks and M5 to M7 51.3%. Outside the macros the fullest
-bins are in the register file under the north edge (91% on M2 to M4 around
-105, 134 um) and, on M5 to M7, in the channel between the detector's spectra
-RAM and the lane 0 history RAM (81% around 55, 35 um). The global route had no overflow.
+61.5% of their tracks and M5 to M7 51.2% (release 1.0: 61.6% and 51.3%).
+Outside the macros the fullest bins are 91% on M2 to M4 around (88, 74) um,
+and 80% on M5 to M7 around (54, 20) um, beside the
+detector RAMs at the south edge.
+The global route had no overflow.
 
 .. image:: ir-vdd.png
 
