@@ -1,14 +1,16 @@
 Release 1.1
 ===========
 
-Release 1.1 of Bearberry-PIMC is to be the block of release 1.0 with a
-clock tree built for power, scan chains ordered by clock net and an ECO
-that sizes the clock gates for their routed wires. The RTL, the testbench
-and its vectors are those of 1.0, and the design is bit-exact with them.
-Full-load power falls by a fifth. Frozen power still misses its target.
+Release 1.1 of Bearberry-PIMC is the block of release 1.0 with three
+changes: a clock tree built for power, scan chains ordered by clock net,
+and an ECO that sizes and places the clock gates for their routed wires.
+The RTL, the testbench and its vectors are those of 1.0, and the design is
+bit-exact with them. Full-load power falls by a fifth. Frozen power still
+misses its target.
 
-These notes describe a candidate. No layout of its flow has passed
-sign-off yet, so it is not a release.
+These notes describe a candidate. Its layout passed sign-off, but the
+release run from a clean checkout has not been made, so it is not yet a
+release.
 
 Commit
 ------
@@ -16,13 +18,14 @@ Commit
 =========================  ===============================================================
 item                       state
 =========================  ===============================================================
-flow commit                ``f70d3c2`` (the ECO that resizes the clock gates)
-last built layout          ``make signoff`` in a clean checkout of ``ca89b51`` with an
-                           empty build folder, before the ECO change
-sign-off verdict           of that layout: SIGNOFF FAIL, 27 checks passed, ``clocks``
-                           failed on clock-pin slew (66.6 ps at TT, limit 60 ps)
-own checks                 of that layout: all passed but frozen power (75.0%)
-release run                not made
+flow commit                ``4ead753``
+built layout               ``make signoff SIGNOFF_FLAGS=--record`` at ``4ead753``, in a
+                           copy of the clean build of ``ca89b51``, whose stages up to
+                           the route are unchanged (`runs/2026-12-27-clock-gate-median.rst`)
+sign-off verdict           SIGNOFF PASS, 28 checks passed
+own checks                 all passed or pending (frozen power, 75.1%)
+release run                not made: ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+                           checkout with an empty build folder
 release 1.0                ``364fe68``, rebuilt by ``make signoff`` in a clean checkout
                            of it
 =========================  ===============================================================
@@ -31,76 +34,78 @@ Changes since 1.0
 -----------------
 
 - Clock tree (``flow/cts.tcl``): the tree is built on the two root nets
-  only, and each clock gate and clone drives its registers with no buffer
+  only. Each clock gate and clone drives its registers with no buffer
   below it, sized for their count. The 1,771 BUFx12 below the gates are
   gone (``runs/2026-12-26-cts-power.rst``).
 - Scan chains (``flow/scan_reorder.tcl``): after the tree is built, each
   chain's flops are reordered so that those on one clock net follow each
   other. Hold repair keeps 20 ps of setup. The delay cells of hold repair
   fell from 2,095 to 419 at the tree (``runs/2026-12-26-hold-buffers.rst``).
-- ECO (``flow/eco.tcl``): a clock gate whose registers see more than 62 ps
-  of clock-pin slew at SS on the routed layout takes the next size up, and
-  each repair runs only on its own violation
-  (``runs/2026-12-26-clock-slew-eco.rst``).
+- ECO (``flow/eco.tcl``): on the routed layout with extracted parasitics,
+  a clock gate whose registers see more than 62 ps of clock-pin slew at SS
+  takes the next size up. A gate of the largest size moves to the median
+  of its registers, with the cells around its new place free to move in
+  legalization. Each repair runs only on its own violation, and the stage
+  runs up to four passes (``runs/2026-12-26-clock-slew-eco.rst``,
+  ``runs/2026-12-27-clock-gate-median.rst``).
 - The model self-check runs in ``make ci``, with its listed test as an
   expected failure (``make check-model``).
-- The own checks read their targets from ``signoff/targets.toml`` and the
+- The own checks read their targets from ``signoff/targets.toml``, and the
   drop limit from the locked limits file.
 - Control mutant 92 has an equivalence proof from the zero start
   (``make proof-mutant92``, ``runs/2026-12-26-mutant-92-proof.rst``).
 - The cause of the model self-check's miss is traced and written into the
   integration notes (``runs/2026-12-26-workload-convergence-cause.rst``).
 
-Figures of the ``ca89b51`` layout
----------------------------------
+Figures
+-------
 
 Routed and extracted, from the sign-off run with ``--record`` and the own
-checks of the same build (``runs/2026-12-26-clock-slew-eco.rst``). They are
-not a release's figures, since the clock check failed.
+checks of the same build (`runs/2026-12-27-clock-gate-median.rst`).
 
 =====================================  ==============================================
 figure                                 value
 =====================================  ==============================================
-setup slack, SS / TT / FF              +12.4 / +107.4 / +130.0 ps
-hold slack, SS / TT / FF               +18.7 / +11.0 / +0.9 ps
-``clk`` skew and latest sink, SS       58.4 ps, 288.2 ps
+setup slack, SS / TT / FF              +1.6 / +192.3 / +260.5 ps
+hold slack, SS / TT / FF               +26.0 / +15.9 / +7.5 ps
+``clk`` skew and latest sink, SS       61.8 ps, 291.8 ps
 ``aclk`` skew and latest sink, SS      37.4 ps, 282.5 ps
-clock-pin slew, TT                     66.6 ps, 24 of 10,541 register pins over 60 ps
-worst ``scan_en`` slew, SS             238.7 ps (limit 320 ps)
-SLVT share                             1.2% of logic cells
+clock-pin slew, TT                     50.6 ps at TT, worst of 10,541 register clock pins
+worst ``scan_en`` slew, SS             236.8 ps (limit 320 ps)
+SLVT share                             1.2% of logic cells, 1.0% of all instances
 flops behind clock gates               90.4% (9,528 of 10,541)
+static drop at 1.25 x full load        VDD 0.71% (5.00 mV), VSS 0.54% (3.77 mV)
 router and DRC violations              0
-logic cells                            103,285 (114,539 in 1.0)
-signal wire                            584,759 um
+placed cells                           111,260 (114,539 in 1.0)
+signal wire                            584,860 um (590,740 in 1.0)
 =====================================  ==============================================
-
 
 Power against 1.0
 -----------------
 
 Standard-cell power at TT with the testbench's activity, on the routed
-netlists with extracted parasitics. The 1.1 figures are those of the
-``ca89b51`` layout, before the ECO resized 34 gates.
+netlists with extracted parasitics.
 
 ===========  ====================  ====================  ==========
-run          1.0 (``99172e7``)     1.1 (``ca89b51``)     change
+run          1.0 (``99172e7``)     1.1 (``4ead753``)    change
 ===========  ====================  ====================  ==========
-full load    50.70 mW              40.02 mW              -10.68 mW
-idle         5.24 mW (10.3%)       4.47 mW (11.2%)       -0.77 mW
-frozen       38.22 mW (75.4%)      30.03 mW (75.0%)      -8.19 mW
+full load    50.70 mW              40.13 mW            -10.57 mW
+idle         5.24 mW (10.3%)       4.56 mW (11.4%)               -0.68 mW
+frozen       38.22 mW (75.4%)      30.13 mW (75.1%)             -8.09 mW
 ===========  ====================  ====================  ==========
 
-The saving lies in the clock tree, whose buffers below the gates also
-clocked the update sections, so it falls on full load and frozen power
-nearly in proportion and leaves the frozen ratio 0.4 points lower.
+Most of the saving is in the clock tree. Its buffers below the gates
+clocked the update sections too, so the saving falls on full load and on
+frozen power nearly in proportion. The frozen ratio drops by only
+0.3 points.
 
 Attempts on frozen power
 ------------------------
 
-The budget (``runs/2026-12-26-power-budget.rst``) showed before any run
-that the physical design cannot bring frozen power to 70%: the five parts
-that it owns take 17.0 mW of full load, and even at zero they leave frozen
-power at 73.3%, since most of them also stop when adaptation stops.
+The budget (``runs/2026-12-26-power-budget.rst``) showed, before any run,
+that the physical design cannot bring frozen power to 70%. The five parts
+that it owns take 17.0 mW of full load. Even at zero they would leave
+frozen power at 73.3%, since most of them also stop when adaptation stops.
 
 ======================================  =========================  ==========================================
 attempt                                 result                     record
@@ -118,21 +123,19 @@ Listed misses
 
 Each row stands in ``signoff/pending``.
 
-- ``frozen_power_pct``: 75.0% of full load against 70%, after three
+- ``frozen_power_pct``: 75.1% of full load against 70%, after three
   attempts in 1.0 and three in 1.1. The budget shows that the physical
-  design cannot reach the target, and that the parts which run alike in
-  both states (the lane multipliers and accumulators, the detector and the
-  basis generator) would have to give up about 6.8 mW more.
-- ``workload_converges``: the model self-check's workload test, whose
-  cause is traced to the slow convergence of the correlated lane basis at
-  full drive, not a fault of the design.
-- ``pimc:clocks:slew/*/TT``: the clock-pin slew of the ``ca89b51`` layout,
-  until the resized gates reach sign-off.
+  design cannot reach the target. The parts that run alike in both states
+  (the lane multipliers and accumulators, the detector and the basis
+  generator) would have to give up about 6.8 mW more.
+- ``workload_converges``: the model self-check's workload test. Its cause
+  is traced to the slow convergence of the correlated lane basis at full
+  drive, not a fault of the design.
 
 Known limitations
 -----------------
 
-- Memory power, and timing through the memories, are estimates: the memory
+- Memory power and timing through the memories are estimates. The memory
   views are abstracts with typical timing only (derated by 10%) and no
   power data. The memories have no layout, so their cells in the GDS are
   empty, and LVS takes them as their LEF pins.
@@ -148,18 +151,22 @@ Known limitations
 Known weaknesses
 ----------------
 
+- Setup at SS is +1.6 ps on this layout (+12.0 ps in 1.0). The gates
+  that the ECO made larger clock their registers earlier, which took
+  about 10 ps from paths that end there.
 - The tree stage sizes each clock gate by its register count, not by its
-  load, so the ECO had to resize 34 gates for the clock-pin slew of the
-  routed wires.
+  load, and leaves a synthesized gate where placement put it, which can be
+  away from its registers. The ECO therefore resized 37 gates and moved
+  one, and took three passes (about 80 minutes) to do it. The fix belongs
+  in ``flow/cts.tcl``.
 - The mutant 92 proof starts from the zero state only. From an arbitrary
   start with ``rst_n`` held low for 8 cycles, ``coherence_saturated``
   differed between the copies, and whether that reaches an output was not
   checked. The sign-off's mutant check still counts the mutant as a
   survivor.
-- The four-state check shows ``scan_out`` known after a shift but not its
-  values (the scan shift check compares them).
-- Of the 419 delay cells, 237 stand on scan steps that still change clock
-  net; ordering those steps by clock arrival was not tried.
-- Hold at FF on the ``ca89b51`` layout is +0.9 ps in the sign-off run,
-  against +5.5 ps for 1.0. The ECO repairs hold only below 0 ps, so the
-  margin is thin.
+- The four-state check shows ``scan_out`` known after a shift, but not its
+  values. The scan shift check compares them.
+- Of the 419 delay cells at the tree, 237 stand on scan steps that still
+  change clock net. Ordering those steps by clock arrival was not tried.
+- The ``aclk`` register file's 772 flops are ungated (sync-reset enable
+  flops). The tree above the gates runs in every state, idle included.

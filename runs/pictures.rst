@@ -1,13 +1,12 @@
 Layout pictures
 ===============
 
-The drop maps are drawn from the databases of the clean build of commit
-``99172e7``, the build of the sign-off run in ``2026-12-26-signoff-clean``
-(release 1.0). The placement by unit and the congestion map are drawn from
-the clock-tree and routed databases of the clean build of ``ca89b51``
-(``2026-12-26-clock-slew-eco``), which the release 1.1 candidate keeps up
-to its ECO. The final layout (``final.png``, shown in the README) is the
-candidate's, from the build of ``2026-12-27-clock-gate-median``.
+The pictures are those of the release 1.1 candidate. The placement by
+unit and the congestion map are drawn from the clock-tree and routed
+databases of the clean build of ``ca89b51`` (``2026-12-26-clock-slew-eco``),
+which the candidate keeps up to its ECO. The drop maps and the final layout
+(``final.png``, shown in the README) are drawn from the final database of
+the candidate's build (``2026-12-27-clock-gate-median``).
 ``make runs-pictures`` draws them again from the build in ``build/pimc``
 and copies them here. The drop maps need the maps that ``make check-ir-drop``
 writes, and that check needs the workload activity of ``make check-power-runs``.
@@ -47,13 +46,15 @@ Static drop of VDD at 1.25 times full-load power on the final layout
 (``final.odb``, ``scripts/ir_image.py`` on the map that
 ``scripts/ir_drop.tcl`` writes), with the workload activity and the
 extracted parasitics of the power runs, the six VDD bumps and the worst
-point. The worst is 5.41 mV (0.77%) at a clock buffer of the register
-file's tree at (73.1, 133.7) um, beside the north-east corner of the lane 2
-history RAM, about 50 um from the nearest VDD bumps. The south-east
-corner, furthest from the bumps, lies around 4.5 mV.
+point. The worst is 5.00 mV (0.71%; release 1.0: 5.41 mV) at a clock
+buffer of the register file's tree at (73.1, 133.7) um, beside the
+north-east corner of the lane 2 history RAM, about 50 um from the nearest
+VDD bumps. The south-east corner, furthest from the bumps, lies around 3.5
+to 4 mV.
 
 .. image:: ir-vss.png
 
 Static drop of VSS from the same analysis, with the six VSS bumps. The
-worst is 4.73 mV (0.68%) at a leaf clock buffer at (203.5, 65.9) um, at the
-east end of the centre band, about 50 um from the nearest VSS bumps.
+worst is 3.77 mV (0.54%; release 1.0: 4.73 mV at a leaf clock buffer at
+the east end of the centre band) at the detector's memory clock gate
+clone ``u_dtd/u_clock_gate.u_icg_macro1``, at (53.0, 33.5) um.

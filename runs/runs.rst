@@ -48,6 +48,11 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-26  ca89b51     route      +1.0       0            +3.7   0         0      17,496       2026-12-26-clock-slew-eco
 12-26  ca89b51     eco        +12.4      0            +0.9   --        0      17,496       2026-12-26-clock-slew-eco
 12-26  ca89b51     sign-off   +12.4      0            +0.9   0         0      17,496       2026-12-26-clock-slew-eco
+12-27  4700013     eco        +1.6       0            +7.4   --        0      17,507       2026-12-27-clock-gate-median
+12-27  4700013     sign-off   +1.6       0            +7.4   0         0      17,507       2026-12-27-clock-gate-median
+12-27  bb7ebbb     eco        +1.6       0            +7.5   --        0      17,507       2026-12-27-clock-gate-median
+12-27  bb7ebbb     eco        +1.6       0            +7.5   --        0      17,507       2026-12-27-clock-gate-median
+12-27  4ead753     sign-off   +1.6       0            +7.5   0         0      17,507       2026-12-27-clock-gate-median
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -65,4 +70,11 @@ repair kept its setup margin. The tree of ``56fbeb0`` is the one taken.
 The ECO row of ``a9dace0`` routed and extracted the first of these
 variants, and the two placement rows of ``a9dace0`` are the lane regions,
 whose legalization failed. The rows of ``ca89b51`` are its clean build with
-the 1.1 tree, whose sign-off run failed only on clock-pin slew.
+the 1.1 tree, whose sign-off run failed only on clock-pin slew. The rows
+of ``4700013``, ``bb7ebbb`` and ``4ead753`` ran the ECO and the sign-off on
+copies of that build, whose stages up to the route these commits leave
+unchanged. The first ``bb7ebbb`` row is the stage's third pass, run by a
+driver script outside the repository on the second pass's database of the
+``4700013`` run. The second is the whole stage. The ``4ead753`` row is its
+sign-off, whose figures ``runs/signoff.csv`` holds. That commit is
+``bb7ebbb`` with the clock-slew row removed from the pending list.

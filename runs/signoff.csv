@@ -3,15 +3,15 @@ pimc,bench_carrier_end_ns,96012.9
 pimc,bench_carrier_start_ns,22716.8
 pimc,bench_cycles_per_sample,32
 pimc,bench_ul_latency_cycles,3
-pimc,cell_area_um2,16082.5
+pimc,cell_area_um2,15510
 pimc,core_area_um2,32769.1
 pimc,die_area_um2,34375.3
 pimc,excepted_endpoints,0
 pimc,exceptions,1
-pimc,hold_slack_ns,0.005453
+pimc,hold_slack_ns,0.007527
 pimc,period_ns,0.941176
-pimc,power_mw,60.7429
-pimc,setup_slack_ns,0.011957
+pimc,power_mw,50.3401
+pimc,setup_slack_ns,0.001624
 pimc,synth_cells,111855
 pimc,timed_endpoints,44254
-pimc,wire_length_um,590740
+pimc,wire_length_um,584860

@@ -12,70 +12,94 @@ with ten SRAM macros.
 
 ![final layout](runs/final.png)
 
-Routed and filled layout of the release, 219.5 x 156.6 um
-(`runs/2026-12-26-signoff-clean.rst`). Red: alignment RAMs; green: lane
-history and tap register files; blue: detector register files.
+Routed and filled layout of the release 1.1 candidate, 219.5 x 156.6 um
+(`runs/2026-12-27-clock-gate-median.rst`). Red: alignment RAMs; green: lane history and tap register
+files; blue: detector register files.
 
 ## Targets and results
 
-Release 1.1 is in progress on main and is **not signed off**. Its clock
-tree lets each clock gate drive its registers with no buffer below it,
-sized for their count, and reorders the scan chains by clock net after the
-tree (`runs/2026-12-26-cts-power.rst`, `runs/2026-12-26-hold-buffers.rst`).
-`make signoff` in a clean checkout of `ca89b51`, with an empty build
-folder, built every stage, and the sign-off run of that build with
-`--record` passed 27 checks and failed one: 24 register clock pins read up
-to 66.6 ps of slew at TT against the 60 ps limit. On that routed layout
-full load is 40.02 mW against release 1.0's 50.70 mW, idle 11.2% and frozen
-75.0% of full load (`runs/2026-12-26-clock-slew-eco.rst`). The ECO now
-resizes the clock gates for their routed wires and runs each repair only
-on its own violation (`f70d3c2`, `ab6cafc`). On a copy of that build its
-first pass resized 34 gates, and its second pass, before the last change,
-crashed in a setup repair; the changed repair session, run by hand on the
-first pass's database, repaired hold alone and resized three more gates.
-The whole stage has not been run to the end with the last change, so no
-layout of the current flow is signed off yet. The table below still gives
-release 1.0's figures. Release 1.0 rebuilds from its commit,
-`364fe68`, by `make signoff` in a clean checkout of it.
+Release 1.0 (`364fe68`) is the signed-off release. Release 1.1 is on main
+as a candidate: its layout has passed sign-off, but its release run has not
+been made, so it is **not yet released**.
 
-| standard-cell power, TT, routed and extracted | 1.0 (`99172e7`) | 1.1 candidate (`ca89b51`) |
-|---|---|---|
-| full load | 50.70 mW | 40.02 mW |
-| idle | 5.24 mW (10.3%) | 4.47 mW (11.2%) |
-| frozen | 38.22 mW (75.4%) | 30.03 mW (75.0%) |
-| clock-tree buffers, delay cells of hold repair | 2,029, 2,174 | 204, 439 |
+- 1.1 candidate: `make signoff SIGNOFF_FLAGS=--record` at `4ead753` gave
+  **SIGNOFF PASS** with 28 checks passed, and the own checks ended "all
+  passed or pending" (`runs/2026-12-27-clock-gate-median.rst`). The build folder was a copy of the clean
+  build of `ca89b51`. That commit's flow is the same up to the route, so
+  `make` ran only the ECO, the fill, the views and the sign-off.
+  `runs/signoff.csv` comes from this run.
+- Still to do for the release: `make signoff SIGNOFF_FLAGS=--release` in a
+  clean checkout with an empty build folder.
+- Release 1.0: `make signoff` in a clean checkout of `99172e7`, with an
+  empty build folder, gave SIGNOFF PASS (`runs/2026-12-26-signoff-clean.rst`).
+  The release run of `364fe68` passed as well
+  (`runs/2026-12-26-release-run.rst`). It rebuilds from `364fe68` by
+  `make signoff` in a clean checkout of it.
+
+The 1.0 figures come from its clean build. The 1.1 figures come from the
+candidate's build (`runs/2026-12-27-clock-gate-median.rst`), unless a row names another run.
+`runs/runs.rst` lists every run.
+
+| target | specification | 1.0 (`99172e7`) | 1.1 candidate (`4ead753`) | run |
+|---|---|---|---|---|
+| setup slack, SS 0.63 V 100 C, 5% OCV | not negative | +12.0 ps at SS (+109.4 ps at TT, +131.9 ps at FF), extracted, 44,254 endpoints | +1.6 ps at SS (+192.3 ps at TT, +260.5 ps at FF), extracted, 44,254 endpoints | `runs/2026-12-26-signoff-clean.rst`, `runs/2026-12-27-clock-gate-median.rst` |
+| hold slack, SS, TT and FF | not negative | +8.9 / +6.6 / +5.5 ps | +26.0 / +15.9 / +7.5 ps | as above |
+| clock skew | at most 80 ps | `clk` 58.6 / 50.6 / 47.7 ps, `aclk` 24.0 / 19.2 / 17.2 ps at SS / TT / FF, extracted, every sink | `clk` 61.8 / 47.9 / 41.5 ps, `aclk` 37.4 / 30.4 / 27.1 ps at SS / TT / FF, extracted, every sink | `scripts/clock_tree.tcl`, as above |
+| insertion delay, `clk` / `aclk` | at most 350 / 420 ps | 319.0 / 323.2 ps at SS (latest sink), 252.6 / 251.4 ps at TT, extracted | 291.8 / 282.5 ps at SS (latest sink), 229.8 / 220.1 ps at TT, extracted | `scripts/clock_tree.tcl`, as above |
+| clock-pin slew at the registers | at most 60 ps at TT (the limits of sign-off) | passed, worst 46 ps (`runs/2026-12-26-clock-slew-eco.rst`) | 50.6 ps at TT, worst of 10,541 register clock pins | sign-off's `clocks`, `runs/2026-12-27-clock-gate-median.rst` |
+| test-enable slew (`scan_en`) | at most 320 ps | 229.9 ps at SS, 152.8 ps at TT, 115.0 ps at FF, both modes, extracted | 236.8 ps at SS, 162.5 ps at TT, 127.0 ps at FF, both modes, extracted | `scripts/clock_tree.tcl`, `runs/2026-12-26-scan-enable-split.rst`, `runs/2026-12-27-clock-gate-median.rst` |
+| SLVT share | at most 35% | 2.6% of logic cells, 1.9% of all instances | 1.2% of logic cells, 1.0% of all instances | `scripts/cell_mix.py`, as above |
+| flops behind clock gates | at least 85% | 90.4% (9,528 of 10,541) | 90.4% (9,528 of 10,541) | `scripts/gated_flops.py`, as above |
+| idle power / full load | at most 15% | 10.3% (5.24 of 50.70 mW, standard cells, TT, extracted, on the routed netlist, 99.1% of pins annotated) | 11.4% (4.56 of 40.13 mW, as for 1.0, 100.0% of pins annotated) | `scripts/power_runs.py`, `runs/2026-12-26-power-release.rst`, `runs/2026-12-27-clock-gate-median.rst` |
+| frozen power / full load | at most 70% | 75.4% (38.22 of 50.70 mW, as for idle): miss | 75.1% (30.13 of 40.13 mW): miss, pending after three attempts in 1.1 | `scripts/power_runs.py`, `runs/2026-12-26-power-budget.rst`, `runs/2026-12-27-clock-gate-median.rst` |
+| memory power | the specification's count, 1.2 mW per 1R1W register file and 0.8 mW per single-port RAM | 11.2 mW at full load, an estimate, since the memory views carry no power data; no memory is enabled in idle | 11.2 mW, the same estimate | `runs/2026-12-26-power-release.rst` |
+| static IR drop per rail, 1.25 x full load | at most 3% | VDD 0.77% (5.41 mV), VSS 0.68% (4.73 mV), with the workload run's activity on the routed netlist | VDD 0.71% (5.00 mV), VSS 0.54% (3.77 mV) | `scripts/ir_drop.tcl`, as above |
+| throughput | one uplink sample every 32 cycles | 32.000 cycles per sample | 32 cycles per sample | sign-off's bench, as above |
+| uplink latency | at most 5 cycles | 3 cycles, also at the latest downlink phase through both restarts | 3 cycles | sign-off's bench, as above, `runs/2026-12-25-late-downlink.rst` |
+| accumulate | one cycle | one 4:2 level in the carry-save loop | the same RTL | RTL (`pimc_lane`) |
+| no macro enabled while idle, no tap write while frozen | never | held in every testbench run | the same RTL and testbench | `runs/2026-12-24-bench-mutants.rst` |
+| outline and utilization | 1.4:1 at 54%, fixed at RTL freeze | 219.51 x 156.60 um, 52.6% at the floorplan, 54.8% on the final layout | the same outline, 53.1% on the final layout | `scripts/check_floorplan.py`, `scripts/cell_mix.py` |
+| size | about 50,000 instances (first estimate), corrected to about 120,000 synthesized cells in the plan; sign-off's bar 150,000 | 111,855 synthesized cells, 114,539 placed | 111,855 synthesized, 111,260 placed | `runs/2026-12-24-lane-count.rst`, as above |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 28 checks passed (with `--record`) | as above, `runs/2026-12-26-release-run.rst` |
+
+Power against 1.0, standard cells at TT with the testbench's activity, on
+the routed netlists with extracted parasitics:
+
+| run | 1.0 (`99172e7`) | 1.1 candidate (`4ead753`) | change |
+|---|---|---|---|
+| full load | 50.70 mW | 40.13 mW | -10.57 mW |
+| idle | 5.24 mW (10.3%) | 4.56 mW (11.4%) | -0.68 mW |
+| frozen | 38.22 mW (75.4%) | 30.13 mW (75.1%) | -8.09 mW |
+| clock-tree buffers, delay cells of hold repair | 2,029, 2,174 | 204, 449 | |
 
 The release notes of the candidate are in `doc/release-1.1.rst`.
 
-Release 1.0 is **signed off**: `make signoff` in a clean checkout of
-`99172e7`, with an empty build folder, gave **SIGNOFF PASS** in both modes
-(`runs/2026-12-26-signoff-clean.rst`). Frozen power misses its target and
-stands in `signoff/pending`. Figures come from that build's layout, which
-later commits up to the release leave unchanged, unless the row names
-another run. `runs/runs.rst` lists every run.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| setup slack, SS 0.63 V 100 C, 5% OCV | not negative | +12.0 ps at SS (+109.4 ps at TT, +131.9 ps at FF), extracted, 44,254 endpoints | `runs/2026-12-26-signoff-clean.rst` |
-| hold slack, SS, TT and FF | not negative | +8.9 / +6.6 / +5.5 ps | `runs/2026-12-26-signoff-clean.rst` |
-| clock skew | at most 80 ps | `clk` 58.6 / 50.6 / 47.7 ps, `aclk` 24.0 / 19.2 / 17.2 ps at SS / TT / FF, extracted, every sink | `scripts/clock_tree.tcl`, `runs/2026-12-26-signoff-clean.rst` |
-| insertion delay, `clk` / `aclk` | at most 350 / 420 ps | 319.0 / 323.2 ps at SS (latest sink), 252.6 / 251.4 ps at TT, extracted | `scripts/clock_tree.tcl`, `runs/2026-12-26-signoff-clean.rst` |
-| test-enable slew (`scan_en`) | at most 320 ps | 229.9 ps at SS, 152.8 ps at TT, 115.0 ps at FF, both modes, extracted | `scripts/clock_tree.tcl`, `runs/2026-12-26-scan-enable-split.rst` |
-| SLVT share | at most 35% | 2.6% of logic cells, 1.9% of all instances | `scripts/cell_mix.py`, `runs/2026-12-26-signoff-clean.rst` |
-| flops behind clock gates | at least 85% | 90.4% (9,528 of 10,541) | `scripts/gated_flops.py`, `runs/2026-12-26-signoff-clean.rst` |
-| idle power / full load | at most 15% | 10.3% (5.24 of 50.70 mW, standard cells, TT, extracted, on the routed netlist, 99.1% of pins annotated) | `scripts/power_runs.py`, `runs/2026-12-26-power-release.rst` |
-| frozen power / full load | at most 70% | 75.4% (38.22 of 50.70 mW, as for idle): miss, pending after three attempts | `scripts/power_runs.py`, `runs/2026-12-26-power-release.rst`, `runs/2026-12-25-power-attempt-1.rst` to `-3.rst` |
-| memory power | the specification's count, 1.2 mW per 1R1W register file and 0.8 mW per single-port RAM | 11.2 mW at full load, an estimate, since the memory views carry no power data; no memory is enabled in idle | `runs/2026-12-26-power-release.rst` |
-| static IR drop per rail, 1.25 x full load | at most 3% | VDD 0.77% (5.41 mV), VSS 0.68% (4.73 mV), with the workload run's activity on the routed netlist | `scripts/ir_drop.tcl`, `runs/2026-12-26-power-release.rst` |
-| throughput | one uplink sample every 32 cycles | 32.000 cycles per sample | `runs/2026-12-26-signoff-clean.rst` (bench) |
-| uplink latency | at most 5 cycles | 3 cycles, also at the latest downlink phase through both restarts | `runs/2026-12-26-signoff-clean.rst` (bench), `runs/2026-12-25-late-downlink.rst` |
-| accumulate | one cycle | one 4:2 level in the carry-save loop | RTL (`pimc_lane`) |
-| no macro enabled while idle, no tap write while frozen | never | held in every testbench run | `runs/2026-12-24-bench-mutants.rst` |
-| outline and utilization | 1.4:1 at 54%, fixed at RTL freeze | 219.51 x 156.60 um, 52.6% at the floorplan, 54.8% on the final layout | `scripts/check_floorplan.py`, `scripts/cell_mix.py` |
-| size | about 50,000 instances (first estimate), corrected to about 120,000 synthesized cells in the plan; sign-off's bar 150,000 | 111,855 synthesized cells, 114,539 logic cells placed | `runs/2026-12-24-lane-count.rst`, `runs/2026-12-26-signoff-clean.rst` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `runs/2026-12-26-signoff-clean.rst` |
-
 ## Status
+
+Release 1.1 (`doc/release-1.1.rst`) is a candidate on main. Its layout
+passed sign-off, but it is not released yet.
+
+- Closed in 1.1:
+  - The power budget (`runs/2026-12-26-power-budget.rst`).
+  - Three attempts on frozen power: the tree built for power, hold buffers
+    traced to their cause, and lane regions (the last not taken).
+  - Clock-pin slew closed by the ECO, which sizes and places the clock
+    gates (`runs/2026-12-26-clock-slew-eco.rst`,
+    `runs/2026-12-27-clock-gate-median.rst`).
+  - The model self-check in `make ci`.
+  - Targets read from one file.
+  - The mutant 92 proof.
+  - The traced cause of the workload test's miss.
+- Open in 1.1:
+  - The release run: `make signoff SIGNOFF_FLAGS=--release` in a clean
+    checkout with an empty build folder. A clean build with the ECO's three
+    passes takes about 4 hours.
+  - Frozen power, 75.1% against 70% (`signoff/pending`).
+- The integration tables of `doc/` and the pictures in `runs/`
+  (`runs/pictures.rst`) are the 1.1 candidate's.
+- The CI dry run (`.ci/run`, clean clone, empty `HOME`) passed at
+  `bb7ebbb` in 22 minutes. The later commits change the pending list,
+  records and docs.
 
 Release 1.0 (`doc/release-1.0.rst`) is signed off, with frozen power as
 its one listed miss.
