@@ -21,7 +21,7 @@ item                       state
 flow commit                ``4ead753``
 built layout               ``make signoff SIGNOFF_FLAGS=--record`` at ``4ead753``, in a
                            copy of the clean build of ``ca89b51``, whose stages up to
-                           the route are unchanged (`runs/2026-12-27-clock-gate-median.rst`)
+                           the route are unchanged (``runs/2026-12-27-clock-gate-median.rst``)
 sign-off verdict           SIGNOFF PASS, 28 checks passed
 own checks                 all passed or pending (frozen power, 75.1%)
 release run                not made: ``make signoff SIGNOFF_FLAGS=--release`` in a clean
@@ -61,7 +61,7 @@ Figures
 -------
 
 Routed and extracted, from the sign-off run with ``--record`` and the own
-checks of the same build (`runs/2026-12-27-clock-gate-median.rst`).
+checks of the same build (``runs/2026-12-27-clock-gate-median.rst``).
 
 =====================================  ==============================================
 figure                                 value
