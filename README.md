@@ -13,8 +13,8 @@ with ten SRAM macros.
 ![final layout](runs/final.png)
 
 Routed and filled layout of the release 1.1 candidate, 219.5 x 156.6 um
-(`runs/2026-12-27-clock-gate-median.rst`). Red: alignment RAMs; green: lane history and tap register
-files; blue: detector register files.
+(`runs/2026-12-27-clock-gate-median.rst`). Red: alignment RAMs; green:
+lane history and tap register files; blue: detector register files.
 
 ## Targets and results
 
@@ -22,12 +22,15 @@ Release 1.0 (`364fe68`) is the signed-off release. Release 1.1 is on main
 as a candidate: its layout has passed sign-off, but its release run has not
 been made, so it is **not yet released**.
 
-- 1.1 candidate: `make signoff SIGNOFF_FLAGS=--record` at `4ead753` gave
-  **SIGNOFF PASS** with 28 checks passed, and the own checks ended "all
-  passed or pending" (`runs/2026-12-27-clock-gate-median.rst`). The build folder was a copy of the clean
-  build of `ca89b51`. That commit's flow is the same up to the route, so
-  `make` ran only the ECO, the fill, the views and the sign-off.
-  `runs/signoff.csv` comes from this run.
+- 1.1 candidate: `make signoff SIGNOFF_FLAGS=--record` at `bb7ebbb` ran
+  the ECO, the fill, the views, the sign-off and the own checks, which
+  ended "all passed or pending". Its build folder was a copy of the clean
+  build of `ca89b51`, whose flow is the same up to the route. Its sign-off
+  run refused the clock-slew pending row, since nothing failed under it
+  any more. `4ead753` removes that row, and `signoff run --record` at
+  `4ead753`, in the same build, gave **SIGNOFF PASS** with 28 checks
+  passed (`runs/2026-12-27-clock-gate-median.rst`). `runs/signoff.csv`
+  comes from that run.
 - Still to do for the release: `make signoff SIGNOFF_FLAGS=--release` in a
   clean checkout with an empty build folder.
 - Release 1.0: `make signoff` in a clean checkout of `99172e7`, with an
@@ -37,7 +40,8 @@ been made, so it is **not yet released**.
   `make signoff` in a clean checkout of it.
 
 The 1.0 figures come from its clean build. The 1.1 figures come from the
-candidate's build (`runs/2026-12-27-clock-gate-median.rst`), unless a row names another run.
+candidate's build (`runs/2026-12-27-clock-gate-median.rst`), unless a row
+names another run.
 `runs/runs.rst` lists every run.
 
 | target | specification | 1.0 (`99172e7`) | 1.1 candidate (`4ead753`) | run |
