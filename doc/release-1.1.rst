@@ -155,10 +155,14 @@ Known weaknesses
   that the ECO made larger clock their registers earlier, which took
   about 10 ps from paths that end there.
 - The tree stage sizes each clock gate by its register count, not by its
-  load, and leaves a synthesized gate where placement put it, which can be
-  away from its registers. The ECO therefore resized 37 gates and moved
-  one, and took three passes (about 80 minutes) to do it. The fix belongs
-  in ``flow/cts.tcl``.
+  load, so the ECO resized 37 gates and took three passes (about 80
+  minutes) to do it. Legalization of a resized gate, with its neighbours
+  held, moved 22 of them more than 2 um, one 15.8 um, and one to a corner
+  of its registers, which the third pass then moved back to their median.
+  The tree stage had set each gate at the centre of its registers. With
+  the placement estimate, a step up at the tree for every gate over 53 ps
+  at SS would have caught the 34 gates of the first pass
+  (``runs/2026-12-27-clock-gate-legalization.rst``).
 - The mutant 92 proof starts from the zero state only. From an arbitrary
   start with ``rst_n`` held low for 8 cycles, ``coherence_saturated``
   differed between the copies, and whether that reaches an output was not
