@@ -8,9 +8,10 @@ The RTL, the testbench and its vectors are those of 1.0, and the design is
 bit-exact with them. Full-load power falls by a fifth. Frozen power still
 misses its target.
 
-These notes describe a candidate. Its layout passed sign-off, but the
-release run from a clean checkout has not been made, so it is not yet a
-release.
+The release commit is ``a5cd8e3``. ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of it, with an empty build
+folder, gave SIGNOFF PASS under the release bars
+(``runs/2026-12-27-release-run-1.1.rst``).
 
 Commit
 ------
@@ -18,14 +19,17 @@ Commit
 =========================  ===============================================================
 item                       state
 =========================  ===============================================================
-flow commit                ``4ead753``
-built layout               ``make signoff SIGNOFF_FLAGS=--record`` at ``4ead753``, in a
-                           copy of the clean build of ``ca89b51``, whose stages up to
-                           the route are unchanged (``runs/2026-12-27-clock-gate-median.rst``)
-sign-off verdict           SIGNOFF PASS, 28 checks passed
+release commit             ``a5cd8e3``
+release run                ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+                           ``a5cd8e3``, empty build folder and ``HOME``: SIGNOFF PASS, 29
+                           checks passed (``runs/2026-12-27-release-run-1.1.rst``)
 own checks                 all passed or pending (frozen power, 75.1%)
-release run                not made: ``make signoff SIGNOFF_FLAGS=--release`` in a clean
-                           checkout with an empty build folder
+candidate's sign-off       ``signoff run --record`` at ``4ead753``, in a copy of the clean
+                           build of ``ca89b51`` run through the ECO at ``bb7ebbb``: SIGNOFF
+                           PASS, 28 checks passed (``runs/2026-12-27-clock-gate-median.rst``);
+                           ``runs/signoff.csv`` holds its figures
+layout                     the release run's final DEF and netlist equal the candidate's
+                           byte for byte
 release 1.0                ``364fe68``, rebuilt by ``make signoff`` in a clean checkout
                            of it
 =========================  ===============================================================
@@ -60,8 +64,10 @@ Changes since 1.0
 Figures
 -------
 
-Routed and extracted, from the sign-off run with ``--record`` and the own
-checks of the same build (``runs/2026-12-27-clock-gate-median.rst``).
+Routed and extracted, from the release run and its own checks
+(``runs/2026-12-27-release-run-1.1.rst``). Each equals the figure of the
+candidate's sign-off run and own checks
+(``runs/2026-12-27-clock-gate-median.rst``).
 
 =====================================  ==============================================
 figure                                 value
@@ -78,6 +84,11 @@ static drop at 1.25 x full load        VDD 0.71% (5.00 mV), VSS 0.54% (3.77 mV)
 router and DRC violations              0
 placed cells                           111,260 (114,539 in 1.0)
 signal wire                            584,860 um (590,740 in 1.0)
+outline and utilization                219.51 x 156.60 um, 53.1% on the final layout
+throughput and uplink latency          32 cycles per sample, 3 cycles (sign-off's bench)
+idle and frozen power                  11.4% and 75.1% of full load (below)
+memory power                           11.2 mW at full load, the estimate of 1.0
+sign-off                               SIGNOFF PASS under ``--release``, 29 checks passed
 =====================================  ==============================================
 
 Power against 1.0
@@ -87,11 +98,11 @@ Standard-cell power at TT with the testbench's activity, on the routed
 netlists with extracted parasitics.
 
 ===========  ====================  ====================  ==========
-run          1.0 (``99172e7``)     1.1 (``4ead753``)    change
+run          1.0 (``99172e7``)     1.1 (``a5cd8e3``)     change
 ===========  ====================  ====================  ==========
-full load    50.70 mW              40.13 mW            -10.57 mW
-idle         5.24 mW (10.3%)       4.56 mW (11.4%)               -0.68 mW
-frozen       38.22 mW (75.4%)      30.13 mW (75.1%)             -8.09 mW
+full load    50.70 mW              40.13 mW              -10.57 mW
+idle         5.24 mW (10.3%)       4.56 mW (11.4%)       -0.68 mW
+frozen       38.22 mW (75.4%)      30.13 mW (75.1%)      -8.09 mW
 ===========  ====================  ====================  ==========
 
 Most of the saving is in the clock tree. Its buffers below the gates
@@ -162,7 +173,11 @@ Known weaknesses
   The tree stage had set each gate at the centre of its registers. With
   the placement estimate, a step up at the tree for every gate over 53 ps
   at SS would have caught the 34 gates of the first pass
-  (``runs/2026-12-27-clock-gate-legalization.rst``).
+  (``runs/2026-12-27-clock-gate-legalization.rst``). A trial of that step
+  at the tree, run beside the release run, brought the tree's worst estimated
+  clock-pin slew from 66.5 to 53.3 ps for 0.25 mW more full-load power;
+  its route was stopped for memory, so whether it spares the ECO is not
+  known (``runs/2026-12-27-tree-gate-sizing-trial.rst``).
 - The mutant 92 proof starts from the zero state only. From an arbitrary
   start with ``rst_n`` held low for 8 cycles, ``coherence_saturated``
   differed between the copies, and whether that reaches an output was not

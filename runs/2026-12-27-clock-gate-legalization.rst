@@ -1,5 +1,5 @@
 Clock gates resized by the ECO: where they moved, and what the tree read
-=======================================================================
+========================================================================
 
 The ECO of release 1.1 resized 37 clock gates for clock-pin slew and
 moved one (``runs/2026-12-27-clock-gate-median.rst``). This record reads

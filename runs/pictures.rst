@@ -1,12 +1,15 @@
 Layout pictures
 ===============
 
-The pictures are those of the release 1.1 candidate. The placement by
-unit and the congestion map are drawn from the clock-tree and routed
-databases of the clean build of ``ca89b51`` (``2026-12-26-clock-slew-eco``),
-which the candidate keeps up to its ECO. The drop maps and the final layout
+The pictures are those of release 1.1. The placement by unit and the
+congestion map are drawn from the clock-tree and routed databases of the
+clean build of ``ca89b51`` (``2026-12-26-clock-slew-eco``), which the
+release keeps up to its ECO. The drop maps and the final layout
 (``final.png``, shown in the README) are drawn from the final database of
-the candidate's build (``2026-12-27-clock-gate-median``).
+the candidate's build (``2026-12-27-clock-gate-median``). The release run
+of ``a5cd8e3`` (``2026-12-27-release-run-1.1``) repeated that build: its
+clock-tree database equals the one drawn here byte for byte, and its final
+DEF the candidate's.
 ``make runs-pictures`` draws them again from the build in ``build/pimc``
 and copies them here. The drop maps need the maps that ``make check-ir-drop``
 writes, and that check needs the workload activity of ``make check-power-runs``.

@@ -53,6 +53,10 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-27  bb7ebbb     eco        +1.6       0            +7.5   --        0      17,507       2026-12-27-clock-gate-median
 12-27  bb7ebbb     eco        +1.6       0            +7.5   --        0      17,507       2026-12-27-clock-gate-median
 12-27  4ead753     sign-off   +1.6       0            +7.5   0         0      17,507       2026-12-27-clock-gate-median
+12-27  a5cd8e3     route      +1.0       0            +3.7   0         0      17,496       2026-12-27-release-run-1.1
+12-27  a5cd8e3     eco        +1.6       0            +7.5   --        0      17,507       2026-12-27-release-run-1.1
+12-27  a5cd8e3     sign-off   +1.6       0            +7.5   0         0      17,507       2026-12-27-release-run-1.1
+12-27  de6ffce     cts        +28.3      0            +8.9   --        --     17,515       2026-12-27-tree-gate-sizing-trial
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -77,4 +81,9 @@ unchanged. The first ``bb7ebbb`` row is the stage's third pass, run by a
 driver script outside the repository on the second pass's database of the
 ``4700013`` run. The second is the whole stage. The ``4ead753`` row is its
 sign-off, whose figures ``runs/signoff.csv`` holds. That commit is
-``bb7ebbb`` with the clock-slew row removed from the pending list.
+``bb7ebbb`` with the clock-slew row removed from the pending list. The
+rows of ``a5cd8e3`` are the release run of 1.1, a clean build whose
+layout and figures repeat the candidate's. The row of ``de6ffce`` is a
+trial of clock gates stepped up at the tree, run outside the repository
+on 6 threads from the placed database of ``ca89b51``; its route was
+stopped in the detailed route.

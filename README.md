@@ -12,17 +12,28 @@ with ten SRAM macros.
 
 ![final layout](runs/final.png)
 
-Routed and filled layout of the release 1.1 candidate, 219.5 x 156.6 um
-(`runs/2026-12-27-clock-gate-median.rst`). Red: alignment RAMs; green:
+Routed and filled layout of release 1.1, 219.5 x 156.6 um, drawn from the
+candidate's build (`runs/2026-12-27-clock-gate-median.rst`), whose final
+DEF the release run repeated byte for byte
+(`runs/2026-12-27-release-run-1.1.rst`). Red: alignment RAMs; green:
 lane history and tap register files; blue: detector register files.
 
 ## Targets and results
 
-Release 1.0 (`364fe68`) is the signed-off release. Release 1.1 is on main
-as a candidate: its layout has passed sign-off, but its release run has not
-been made, so it is **not yet released**.
+Release 1.1 (`a5cd8e3`) is the signed-off release, and release 1.0
+(`364fe68`) the one before it.
 
-- 1.1 candidate: `make signoff SIGNOFF_FLAGS=--record` at `bb7ebbb` ran
+- Release 1.1: `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+  `a5cd8e3`, with an empty build folder and an empty `HOME`, built every
+  stage to the views in 4 hours 19 minutes and gave **SIGNOFF PASS** under the release
+  bars, 29 checks passed, its record check among them. The own checks
+  ended "all passed or pending", with frozen power the one listed miss
+  (`runs/2026-12-27-release-run-1.1.rst`). The run repeated the
+  candidate's layout: its final DEF and netlist equal the candidate's byte
+  for byte, and every sign-off figure but the RTL simulation's time equals
+  the candidate's. It rebuilds from `a5cd8e3` by `make signoff` in a clean
+  checkout of it. Later commits change only records and docs.
+- 1.1 candidate, before the release run: `make signoff SIGNOFF_FLAGS=--record` at `bb7ebbb` ran
   the ECO, the fill, the views, the sign-off and the own checks, which
   ended "all passed or pending". Its build folder was a copy of the clean
   build of `ca89b51`, whose flow is the same up to the route. Its sign-off
@@ -31,8 +42,6 @@ been made, so it is **not yet released**.
   `4ead753`, in the same build, gave **SIGNOFF PASS** with 28 checks
   passed (`runs/2026-12-27-clock-gate-median.rst`). `runs/signoff.csv`
   comes from that run.
-- Still to do for the release: `make signoff SIGNOFF_FLAGS=--release` in a
-  clean checkout with an empty build folder.
 - Release 1.0: `make signoff` in a clean checkout of `99172e7`, with an
   empty build folder, gave SIGNOFF PASS (`runs/2026-12-26-signoff-clean.rst`).
   The release run of `364fe68` passed as well
@@ -40,13 +49,14 @@ been made, so it is **not yet released**.
   `make signoff` in a clean checkout of it.
 
 The 1.0 figures come from its clean build. The 1.1 figures come from the
-candidate's build (`runs/2026-12-27-clock-gate-median.rst`), unless a row
-names another run.
+release run of `a5cd8e3` (`runs/2026-12-27-release-run-1.1.rst`), where
+they equal those of the candidate's build at `4ead753`
+(`runs/2026-12-27-clock-gate-median.rst`), unless a row names another run.
 `runs/runs.rst` lists every run.
 
-| target | specification | 1.0 (`99172e7`) | 1.1 candidate (`4ead753`) | run |
+| target | specification | 1.0 (`99172e7`) | 1.1 (`a5cd8e3`) | run |
 |---|---|---|---|---|
-| setup slack, SS 0.63 V 100 C, 5% OCV | not negative | +12.0 ps at SS (+109.4 ps at TT, +131.9 ps at FF), extracted, 44,254 endpoints | +1.6 ps at SS (+192.3 ps at TT, +260.5 ps at FF), extracted, 44,254 endpoints | `runs/2026-12-26-signoff-clean.rst`, `runs/2026-12-27-clock-gate-median.rst` |
+| setup slack, SS 0.63 V 100 C, 5% OCV | not negative | +12.0 ps at SS (+109.4 ps at TT, +131.9 ps at FF), extracted, 44,254 endpoints | +1.6 ps at SS (+192.3 ps at TT, +260.5 ps at FF), extracted, 44,254 endpoints | `runs/2026-12-26-signoff-clean.rst`, `runs/2026-12-27-release-run-1.1.rst`, `runs/2026-12-27-clock-gate-median.rst` |
 | hold slack, SS, TT and FF | not negative | +8.9 / +6.6 / +5.5 ps | +26.0 / +15.9 / +7.5 ps | as above |
 | clock skew | at most 80 ps | `clk` 58.6 / 50.6 / 47.7 ps, `aclk` 24.0 / 19.2 / 17.2 ps at SS / TT / FF, extracted, every sink | `clk` 61.8 / 47.9 / 41.5 ps, `aclk` 37.4 / 30.4 / 27.1 ps at SS / TT / FF, extracted, every sink | `scripts/clock_tree.tcl`, as above |
 | insertion delay, `clk` / `aclk` | at most 350 / 420 ps | 319.0 / 323.2 ps at SS (latest sink), 252.6 / 251.4 ps at TT, extracted | 291.8 / 282.5 ps at SS (latest sink), 229.8 / 220.1 ps at TT, extracted | `scripts/clock_tree.tcl`, as above |
@@ -64,24 +74,24 @@ names another run.
 | no macro enabled while idle, no tap write while frozen | never | held in every testbench run | the same RTL and testbench | `runs/2026-12-24-bench-mutants.rst` |
 | outline and utilization | 1.4:1 at 54%, fixed at RTL freeze | 219.51 x 156.60 um, 52.6% at the floorplan, 54.8% on the final layout | the same outline, 53.1% on the final layout | `scripts/check_floorplan.py`, `scripts/cell_mix.py` |
 | size | about 50,000 instances (first estimate), corrected to about 120,000 synthesized cells in the plan; sign-off's bar 150,000 | 111,855 synthesized cells, 114,539 placed | 111,855 synthesized, 111,260 placed | `runs/2026-12-24-lane-count.rst`, as above |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 28 checks passed (with `--record`) | as above, `runs/2026-12-26-release-run.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS under `--release`, 29 checks passed; 28 with `--record` at `4ead753` | as above, `runs/2026-12-26-release-run.rst` |
 
 Power against 1.0, standard cells at TT with the testbench's activity, on
 the routed netlists with extracted parasitics:
 
-| run | 1.0 (`99172e7`) | 1.1 candidate (`4ead753`) | change |
+| run | 1.0 (`99172e7`) | 1.1 (`a5cd8e3`) | change |
 |---|---|---|---|
 | full load | 50.70 mW | 40.13 mW | -10.57 mW |
 | idle | 5.24 mW (10.3%) | 4.56 mW (11.4%) | -0.68 mW |
 | frozen | 38.22 mW (75.4%) | 30.13 mW (75.1%) | -8.09 mW |
 | clock-tree buffers, delay cells of hold repair | 2,029, 2,174 | 204, 449 | |
 
-The release notes of the candidate are in `doc/release-1.1.rst`.
+The release notes of 1.1 are in `doc/release-1.1.rst`.
 
 ## Status
 
-Release 1.1 (`doc/release-1.1.rst`) is a candidate on main. Its layout
-passed sign-off, but it is not released yet.
+Release 1.1 (`doc/release-1.1.rst`, `a5cd8e3`) is signed off, with frozen
+power as its one listed miss of the block's targets.
 
 - Closed in 1.1:
   - The power budget (`runs/2026-12-26-power-budget.rst`).
@@ -94,16 +104,26 @@ passed sign-off, but it is not released yet.
   - Targets read from one file.
   - The mutant 92 proof.
   - The traced cause of the workload test's miss.
-- Open in 1.1:
-  - The release run: `make signoff SIGNOFF_FLAGS=--release` in a clean
-    checkout with an empty build folder. A clean build with the ECO's three
-    passes takes about 4 hours.
+  - The release run from a clean checkout
+    (`runs/2026-12-27-release-run-1.1.rst`).
+- Open:
   - Frozen power, 75.1% against 70% (`signoff/pending`).
+  - The model self-check's workload test (`signoff/pending`), whose cause
+    is traced.
+- Found beside the release run, for a later release: the tree stage sizes
+  clock gates by register count, and the ECO's legalization of a resized
+  gate moved 22 of 37 gates more than 2 um
+  (`runs/2026-12-27-clock-gate-legalization.rst`). A trial that steps
+  gates up at the tree for an estimated 53 ps at SS brought the tree's
+  worst estimated clock-pin slew from 66.5 to 53.3 ps for 0.25 mW more
+  full-load power. Its route was stopped for memory, so whether it spares
+  the ECO is not known (`runs/2026-12-27-tree-gate-sizing-trial.rst`).
 - The integration tables of `doc/` and the pictures in `runs/`
-  (`runs/pictures.rst`) are the 1.1 candidate's.
+  (`runs/pictures.rst`) are drawn from the candidate's build, whose final
+  DEF the release run repeated.
 - The CI dry run (`.ci/run`, clean clone, empty `HOME`) passed at
-  `bb7ebbb` in 22 minutes. The later commits change the pending list,
-  records and docs.
+  `bb7ebbb` in 22 minutes, and again at `dac1f6f`. The commits after
+  `dac1f6f` change only the README, records and docs.
 
 Release 1.0 (`doc/release-1.0.rst`) is signed off, with frozen power as
 its one listed miss.
