@@ -25,17 +25,17 @@ Release 1.1 (`a5cd8e3`) is the signed-off release, and release 1.0
 
 - Release 1.1: `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
   `a5cd8e3`, with an empty build folder and an empty `HOME`, built every
-  stage to the views in 4 hours 19 minutes and gave **SIGNOFF PASS** under the release
-  bars, 29 checks passed, its record check among them. The own checks
+  stage to the views in 4 hours 19 minutes and gave **SIGNOFF PASS**
+  under the release bars, 29 checks passed, its record check among them. The own checks
   ended "all passed or pending", with frozen power the one listed miss
   (`runs/2026-12-27-release-run-1.1.rst`). The run repeated the
   candidate's layout: its final DEF and netlist equal the candidate's byte
   for byte, and every sign-off figure but the RTL simulation's time equals
   the candidate's. It rebuilds from `a5cd8e3` by `make signoff` in a clean
   checkout of it. Later commits change only records and docs.
-- 1.1 candidate, before the release run: `make signoff SIGNOFF_FLAGS=--record` at `bb7ebbb` ran
-  the ECO, the fill, the views, the sign-off and the own checks, which
-  ended "all passed or pending". Its build folder was a copy of the clean
+- 1.1 candidate, before the release run: `make signoff
+  SIGNOFF_FLAGS=--record` at `bb7ebbb` ran the ECO, the fill, the views,
+  the sign-off and the own checks, which ended "all passed or pending". Its build folder was a copy of the clean
   build of `ca89b51`, whose flow is the same up to the route. Its sign-off
   run refused the clock-slew pending row, since nothing failed under it
   any more. `4ead753` removes that row, and `signoff run --record` at
