@@ -34,14 +34,14 @@ Release 1.1 (`a5cd8e3`) is the signed-off release, and release 1.0
   the candidate's. It rebuilds from `a5cd8e3` by `make signoff` in a clean
   checkout of it. Later commits change only records and docs.
 - 1.1 candidate, before the release run: `make signoff
-  SIGNOFF_FLAGS=--record` at `bb7ebbb` ran the ECO, the fill, the views,
-  the sign-off and the own checks, which ended "all passed or pending". Its build folder was a copy of the clean
-  build of `ca89b51`, whose flow is the same up to the route. Its sign-off
-  run refused the clock-slew pending row, since nothing failed under it
-  any more. `4ead753` removes that row, and `signoff run --record` at
-  `4ead753`, in the same build, gave **SIGNOFF PASS** with 28 checks
-  passed (`runs/2026-12-27-clock-gate-median.rst`). `runs/signoff.csv`
-  comes from that run.
+  SIGNOFF_FLAGS=--record` at `bb7ebbb` ran the ECO, the fill, the views, the
+  sign-off and the own checks, which ended "all passed or pending". Its
+  build folder was a copy of the clean build of `ca89b51`, whose flow is the
+  same up to the route. Its sign-off run refused the clock-slew pending row,
+  since nothing failed under it any more. `4ead753` removes that row, and
+  `signoff run --record` at `4ead753`, in the same build, gave **SIGNOFF
+  PASS** with 28 checks passed (`runs/2026-12-27-clock-gate-median.rst`).
+  `runs/signoff.csv` comes from that run.
 - Release 1.0: `make signoff` in a clean checkout of `99172e7`, with an
   empty build folder, gave SIGNOFF PASS (`runs/2026-12-26-signoff-clean.rst`).
   The release run of `364fe68` passed as well
