@@ -57,6 +57,9 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-27  a5cd8e3     eco        +1.6       0            +7.5   --        0      17,507       2026-12-27-release-run-1.1
 12-27  a5cd8e3     sign-off   +1.6       0            +7.5   0         0      17,507       2026-12-27-release-run-1.1
 12-27  de6ffce     cts        +28.3      0            +8.9   --        --     17,515       2026-12-27-tree-gate-sizing-trial
+12-27  525e6a9     cts        +27.6      0            +6.4   --        --     16,928       2026-12-27-filter-arithmetic-budget
+12-27  525e6a9     cts        +28.0      0            -1.2   --        --     16,804       2026-12-27-filter-arithmetic-budget
+12-27  525e6a9     cts        +28.9      0            +8.7   --        --     15,922       2026-12-27-filter-arithmetic-budget
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -86,4 +89,8 @@ rows of ``a5cd8e3`` are the release run of 1.1, a clean build whose
 layout and figures repeat the candidate's. The row of ``de6ffce`` is a
 trial of clock gates stepped up at the tree, run outside the repository
 on 6 threads from the placed database of ``ca89b51``; its route was
-stopped in the detailed route.
+stopped in the detailed route. The three rows of
+``525e6a9`` are the filter arithmetic trials, each a patch on that commit
+in a copy outside the repository: filter operands of 20 by 23, 20 by 21
+and 18 by 18 bits, built to the clock tree for their power runs. The first
+ran on 4 threads, the others on the flow's 8.
