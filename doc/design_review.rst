@@ -6,7 +6,8 @@ through it. Each row gives the failing case, its severity, the fix that the
 specification adopted (or why there is none), and the testbench run or flow
 run that covers it. Runs named ``test=...`` are runs of the top-level
 testbench. Cases R1 to R17 come from the first review of the plan, S1 to S5
-from a second one.
+from a second one, and R18 to R22 from the review of the release 1.2
+change to the filter arithmetic.
 
 First review
 ------------
@@ -143,3 +144,47 @@ Second review
      - Only half the spectra RAM was cleared, and FFT output from unwritten delay-line words entered the averages.
      - All 128 words cleared; transform output is discarded until it comes from a block wholly after the restart.
      - ``test=resets``, ``test=frozen``
+
+Filter arithmetic of release 1.2
+--------------------------------
+
+The change rounds the lane filter's operands to the precision that the
+estimate needs, to lower frozen power. Its budget stopped it before any
+RTL change (``runs/2026-12-27-filter-arithmetic-budget.rst``), so no fix
+below is built. Each row gives what the change must do if it is taken up
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R18
+     - high
+     - A constant that compensates the mean of the dropped bits gives a nonzero estimate from zero products, after a reset with zero taps and history and at a bypass exit, where the cleaned uplink must equal the uplink.
+     - No constant. Zero products give a zero estimate exactly, and any bias stays below half an LSB of the estimate by guard bits.
+     - ``model/filter_precision.py``, zero-product condition, seen to fail with ``--offset``
+   * - R19
+     - high
+     - The MAC saving is not alike in both runs (``r`` = 0.986), so 70% needs 7.1 mW at full load, and the plan's own cuts give 70.3% before the rounding logic is counted.
+     - The budget is made against 7.1 mW, with the register file's clock gate and the detector's dot products as candidates, and the saving measured before RTL freeze. Every candidate together falls short, so the release stops.
+     - ``runs/2026-12-27-filter-arithmetic-budget.rst``
+   * - R20
+     - medium
+     - A closed-loop comparison of the residual within 0.1 dB passes an added error 12 dB above the wanted signal, and says nothing in the corner and idle cases.
+     - An open-loop check at every sweep of every case sets the widths: the error within its bound, its mean within 0.1 LSB, its power 20 dB below the case's noise, zero for zero products.
+     - ``model/filter_precision.py``; the closed-loop residual moved by 0.1 dB at most at every measured width
+   * - R21
+     - medium
+     - With a weak second carrier, a lane whose filter operand rounds to zero still adapts on the full basis, and its taps drift to saturation.
+     - The update multiplies by the filter's rounded basis.
+     - not built; no weak-carrier case was made
+   * - R22
+     - medium
+     - Lane regions that reach the core edges fail detailed placement on the port buffers.
+     - Any region stops short of the core edges and the pin buffers, and later buffers join their lane's group.
+     - not built; the floorplan is release 1.1's
