@@ -272,9 +272,14 @@ Found on the way
   must keep it so.
 - ``pimc_cancel`` adds the three lanes' carry-save sums modulo 2^52. One
   lane stays within 2^50 (design review R14), but three can in principle
-  reach 3 x 2^50, past the 2^51 of a signed 52-bit word. The corner case,
-  the largest of the test set, reaches under 2^49 a lane. Whether any
-  legal input reaches the limit was not worked out.
+  pass the 2^51 of a signed 52-bit word. With the basis generator's own
+  bounds (a part of lane 0 under 2^21.2, since the NCO vector keeps the
+  CORDIC gain, and the parts of lanes 1 and 2 saturating at 2^22), a part
+  of the sum stays under 2^48.7 + 2 x 2^50, which passes 2^51 only when
+  nearly every tap of lanes 1 and 2 saturates in step with a basis
+  saturated in both parts for 32 samples. The corner case, the largest of
+  the test set, reaches under 2^49 a lane. Whether a legal input can hold
+  that state was not worked out.
 
 What was not done
 -----------------

@@ -33,7 +33,7 @@ netlist with extracted parasitics.
 | hold slack, SS / TT / FF | not negative | +8.9 / +6.6 / +5.5 ps | +26.0 / +15.9 / +7.5 ps |
 | clock skew, every sink, SS | at most 80 ps | `clk` 58.6, `aclk` 24.0 ps | `clk` 61.8, `aclk` 37.4 ps |
 | insertion delay, `clk` / `aclk`, SS | at most 350 / 420 ps | 319.0 / 323.2 ps | 291.8 / 282.5 ps |
-| clock-pin slew at the registers, TT | at most 60 ps | 46 ps | 50.6 ps |
+| clock-pin slew at the registers, TT | at most 60 ps | 46 ps (`runs/2026-12-26-clock-slew-eco.rst`) | 50.6 ps |
 | `scan_en` slew, SS | at most 320 ps | 229.9 ps | 236.8 ps |
 | SLVT share of instances | at most 35% | 1.9% | 1.0% |
 | flops behind clock gates | at least 85% | 90.4% | 90.4% |
@@ -65,8 +65,8 @@ lists every run.
   power) stopped at its budget, before any RTL change, as its plan
   provides. The filter operands that the open-loop error check admits (20
   bits of tap, the full 23 bits of basis) were measured on the workload:
-  the MAC saves 1.9 mW in both runs, and frozen power falls to 74.4% at
-  the clock tree. With every other candidate, the saving reaches a third
+  the MAC saves 1.9 mW in both runs, and frozen power falls from 75.1% to
+  74.4% at the clock tree. With every other candidate, the saving reaches a third
   to a half of what 70% needs (`runs/2026-12-27-filter-arithmetic-budget.rst`).
 - Open, each in `signoff/pending`:
   - `frozen_power_pct`: 75.1% against 70%, limited as the budgets show
