@@ -204,6 +204,7 @@ module pimc #(parameter int N_LANES = 3) (
   pimc_regs #(.N_LANES(N_LANES)) u_regs (
     .aclk(aclk),
     .aresetn(aresetn),
+    .scan_en(scan_en),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),

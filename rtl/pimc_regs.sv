@@ -1,6 +1,7 @@
 module pimc_regs #(parameter int N_LANES = 3) (
   input  logic              aclk,
   input  logic              aresetn,
+  input  logic              scan_en,
   input  logic [11:0]       s_axil_awaddr,
   input  logic              s_axil_awvalid,
   output logic              s_axil_awready,
@@ -122,8 +123,23 @@ module pimc_regs #(parameter int N_LANES = 3) (
     cfg_resetting <= !aresetn;
   end
 
-  // register file
-  always_ff @(posedge aclk) begin
+  // register file, clocked only for a write or a reset
+  // The gate's enable is not registered like the root gates' enables, since
+  // the field registers load in the cycle of the write and at every edge of
+  // the reset, and aclk leaves a whole cycle of its 1882 ps for the enable.
+  logic fields_enable;
+  logic fields_clk;
+
+  assign fields_enable = write || !aresetn;
+
+  pimc_clock_gate u_fields_gate (
+    .clk(aclk),
+    .enable(fields_enable),
+    .test_enable(scan_en),
+    .gated_clk(fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
     if (!aresetn) begin
       cfg_bypass <= 1'b1;
       cfg_carrier_sel <= 1'b0;
@@ -200,7 +216,7 @@ module pimc_regs #(parameter int N_LANES = 3) (
 
   // step thresholds and step table
   for (genvar i = 1; i < 16; i++) begin : g_coh_thr
-    always_ff @(posedge aclk) begin
+    always_ff @(posedge fields_clk) begin
       if (!aresetn) begin
         cfg_coh_thr[17*(i-1) +: 17] <= 17'(4096 * i);
       end else if (write && write_word == 10'(16 + i)) begin
@@ -210,7 +226,7 @@ module pimc_regs #(parameter int N_LANES = 3) (
   end
 
   for (genvar i = 0; i < 16; i++) begin : g_step
-    always_ff @(posedge aclk) begin
+    always_ff @(posedge fields_clk) begin
       if (!aresetn) begin
         cfg_step[16*i +: 16] <= 16'(2048 * (i + 1));
       end else if (write && write_word == 10'(32 + i)) begin
