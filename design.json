@@ -69,7 +69,7 @@
       "+test=idle",
       "+test=frozen",
       "+test=delay +case=delay2,delay255,refill",
-      "+test=corner",
+      "+test=corner +case=corner,sum_wrap_positive,sum_wrap_negative",
       "+test=stalls +case=delay2 +seed=3",
       "+test=stalls +case=workload +seed=3",
       "+test=resets +case=workload +seed=5",

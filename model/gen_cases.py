@@ -288,6 +288,36 @@ def case_refill():
                     "D = 60 from the bypass exit"}
 
 
+# The weak carriers give a basis too small to follow the full-scale uplink,
+# so every tap saturates within about 1,700 sweeps (STEP[15] from BAND 0).
+# Carriers at the corner of their range then drive lanes 1 and 2 to their
+# saturated basis, and the three lane sums pass 2^51 once the new basis
+# fills the history, 33 sweeps after the change.
+WRAP_HOLD = 2000
+WRAP_AFTER = 64
+
+
+def sum_wrap_case(uplink):
+    writes = [register("CTRL", 0), register("BAND", 0)]
+    weak = (-3277, -3277)
+    full = (-32768, -32768)
+    pairs = [(weak, weak)] * WRAP_HOLD + [(full, full)] * WRAP_AFTER
+    uplinks = [(uplink, 0)] * len(pairs)
+    sign = "+" if uplink > 0 else "-"
+    return {"writes": writes, "pairs": pairs, "uplinks": uplinks,
+            "what": f"carriers at (-3277, -3277) and the uplink at ({uplink}, 0) until every tap "
+                    f"saturates, then carriers at (-32768, -32768), so the lane sums add to "
+                    f"{sign}1.02 times 2^51"}
+
+
+def case_sum_wrap_positive():
+    return sum_wrap_case(31000)
+
+
+def case_sum_wrap_negative():
+    return sum_wrap_case(-31000)
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -298,6 +328,8 @@ CASES = {
     "bypass": case_bypass,
     "modes": case_modes,
     "refill": case_refill,
+    "sum_wrap_positive": case_sum_wrap_positive,
+    "sum_wrap_negative": case_sum_wrap_negative,
 }
 
 
