@@ -183,6 +183,13 @@ lanes), and the estimate is
 ``y[n] = sat_18(round_24(S[n]))`` (Q15). The cancel unit holds up to two
 estimates in sample order.
 
+Each lane accumulates its products in carry-save form, in two rows of 54
+bits whose sum modulo 2^54 is ``y_l[n]``. The cancel unit adds the rows of
+every lane and the rounding constant in 54 bits. Since ``|y_l[n]|`` stays
+below 2^50, the sum of up to four lanes lies inside the 54-bit range and is
+exact, whatever the split between the rows. A sweep that pushes a zero
+estimate (after a restart) pushes exactly zero.
+
 Cancel
 ------
 
@@ -363,14 +370,23 @@ each lane's update (tap write clock)      not bypass and not frozen, or busy
 detector                                  not bypass, or busy
 normalizer power tracker                  not bypass, or busy
 normalizer residual scaling               not bypass and not frozen, or busy
+register file fields (``aclk``)           a write, or ``aresetn`` low
 ========================================  =========================================
+
+The register file's 759 field bits take ``aclk`` through a gate that is
+open in the cycle of a write and while ``aresetn`` is low, so they load
+and reset in the same cycles as on an ungated clock. The gate's enable is
+the write strobe ORed with the reset, with no flip-flop of its own, since a
+field loads in the cycle of its write. The AXI4-Lite handshake, the read
+data, the readback and the reset-tracking registers stay on the ungated
+``aclk``, because they move with no write pending.
 
 Busy covers the tail of a sweep, a basis frame and the detector's decision,
 so a gate never closes with a memory enable or write pending. Every enable
 is forced open while ``rst_n`` is low and through the clear sweep. Idle
 means muted downlink and bypass, in which only the stream registers, the
 uplink pass-through, the sample counters with the NCO accumulators, and the
-register file are clocked.
+register file's handshake and readback registers are clocked.
 
 Power runs
 ~~~~~~~~~~

@@ -16,10 +16,10 @@ module pimc_cancel #(
   input  logic                  bypass_next,
   // lane accumulators in carry-save form
   input  logic                  sum_valid,
-  input  logic [N_LANES*52-1:0] real_sum,
-  input  logic [N_LANES*52-1:0] real_carry,
-  input  logic [N_LANES*52-1:0] imag_sum,
-  input  logic [N_LANES*52-1:0] imag_carry,
+  input  logic [N_LANES*54-1:0] real_sum,
+  input  logic [N_LANES*54-1:0] real_carry,
+  input  logic [N_LANES*54-1:0] imag_sum,
+  input  logic [N_LANES*54-1:0] imag_carry,
   input  logic                  zero_sweep,
   // accepted samples and residuals
   output logic                  ul_accept,
@@ -29,39 +29,41 @@ module pimc_cancel #(
   output logic [31:0]           residual
 );
 
-  // lane sum with the rounding offset of round_24, reduced to two rows
-  logic [51:0] reduced_real_sum;
-  logic [51:0] reduced_real_carry;
-  logic [51:0] reduced_imag_sum;
-  logic [51:0] reduced_imag_carry;
+  // lane sum with the rounding offset of round_24, reduced to two rows.
+  // Each lane's rows give its sum modulo 2^54. A lane sum stays within 2^50,
+  // so the total of up to four lanes is exact in 54 bits.
+  logic [53:0] reduced_real_sum;
+  logic [53:0] reduced_real_carry;
+  logic [53:0] reduced_imag_sum;
+  logic [53:0] reduced_imag_carry;
 
-  function automatic logic [103:0] compress(logic [51:0] a, logic [51:0] b, logic [51:0] c);
+  function automatic logic [107:0] compress(logic [53:0] a, logic [53:0] b, logic [53:0] c);
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
   always_comb begin
-    logic [103:0] rows;
-    rows = compress(52'd8388608, real_sum[51:0], real_carry[51:0]);
+    logic [107:0] rows;
+    rows = compress(54'd8388608, real_sum[53:0], real_carry[53:0]);
     for (int l = 1; l < N_LANES; l++) begin
-      rows = compress(rows[51:0], rows[103:52], real_sum[52*l +: 52]);
-      rows = compress(rows[51:0], rows[103:52], real_carry[52*l +: 52]);
+      rows = compress(rows[53:0], rows[107:54], real_sum[54*l +: 54]);
+      rows = compress(rows[53:0], rows[107:54], real_carry[54*l +: 54]);
     end
-    reduced_real_sum = rows[51:0];
-    reduced_real_carry = rows[103:52];
-    rows = compress(52'd8388608, imag_sum[51:0], imag_carry[51:0]);
+    reduced_real_sum = rows[53:0];
+    reduced_real_carry = rows[107:54];
+    rows = compress(54'd8388608, imag_sum[53:0], imag_carry[53:0]);
     for (int l = 1; l < N_LANES; l++) begin
-      rows = compress(rows[51:0], rows[103:52], imag_sum[52*l +: 52]);
-      rows = compress(rows[51:0], rows[103:52], imag_carry[52*l +: 52]);
+      rows = compress(rows[53:0], rows[107:54], imag_sum[54*l +: 54]);
+      rows = compress(rows[53:0], rows[107:54], imag_carry[54*l +: 54]);
     end
-    reduced_imag_sum = rows[51:0];
-    reduced_imag_carry = rows[103:52];
+    reduced_imag_sum = rows[53:0];
+    reduced_imag_carry = rows[107:54];
   end
 
   logic        reduced_valid;
-  logic [51:0] total_real_sum;
-  logic [51:0] total_real_carry;
-  logic [51:0] total_imag_sum;
-  logic [51:0] total_imag_carry;
+  logic [53:0] total_real_sum;
+  logic [53:0] total_real_carry;
+  logic [53:0] total_imag_sum;
+  logic [53:0] total_imag_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,20 +80,20 @@ module pimc_cancel #(
   end
 
   // final add, y = sat_18(round_24(S))
-  logic [51:0]        total_real;
-  logic [51:0]        total_imag;
-  logic signed [27:0] rounded_real;
-  logic signed [27:0] rounded_imag;
+  logic [53:0]        total_real;
+  logic [53:0]        total_imag;
+  logic signed [29:0] rounded_real;
+  logic signed [29:0] rounded_imag;
 
   assign total_real = total_real_sum + total_real_carry;
   assign total_imag = total_imag_sum + total_imag_carry;
-  assign rounded_real = total_real[51:24];
-  assign rounded_imag = total_imag[51:24];
+  assign rounded_real = total_real[53:24];
+  assign rounded_imag = total_imag[53:24];
 
-  function automatic logic [17:0] saturate_18(logic signed [27:0] value);
-    if (value > 28'sd131071) begin
+  function automatic logic [17:0] saturate_18(logic signed [29:0] value);
+    if (value > 30'sd131071) begin
       return 18'h1ffff;
-    end else if (value < -28'sd131072) begin
+    end else if (value < -30'sd131072) begin
       return 18'h20000;
     end
     return value[17:0];

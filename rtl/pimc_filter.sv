@@ -67,10 +67,10 @@ module pimc_filter #(
   logic                  accept_estimated;
   logic [N_LANES*46-1:0] lane_tap;
   logic [N_LANES-1:0]    sum_valid;
-  logic [N_LANES*52-1:0] real_sum;
-  logic [N_LANES*52-1:0] real_carry;
-  logic [N_LANES*52-1:0] imag_sum;
-  logic [N_LANES*52-1:0] imag_carry;
+  logic [N_LANES*54-1:0] real_sum;
+  logic [N_LANES*54-1:0] real_carry;
+  logic [N_LANES*54-1:0] imag_sum;
+  logic [N_LANES*54-1:0] imag_carry;
   logic [31:0]           accepted_sample;
   logic                  residual_valid;
   logic [31:0]           residual;
@@ -154,10 +154,10 @@ module pimc_filter #(
       .basis(basis_data[46*l +: 46]),
       .tap_data(lane_tap[46*l +: 46]),
       .sum_valid(sum_valid[l]),
-      .accumulator_real_sum(real_sum[52*l +: 52]),
-      .accumulator_real_carry(real_carry[52*l +: 52]),
-      .accumulator_imag_sum(imag_sum[52*l +: 52]),
-      .accumulator_imag_carry(imag_carry[52*l +: 52])
+      .accumulator_real_sum(real_sum[54*l +: 54]),
+      .accumulator_real_carry(real_carry[54*l +: 54]),
+      .accumulator_imag_sum(imag_sum[54*l +: 54]),
+      .accumulator_imag_carry(imag_carry[54*l +: 54])
     );
   end
 

@@ -25,10 +25,10 @@ module pimc_lane (
   // results
   output logic [45:0]  tap_data,
   output logic         sum_valid,
-  output logic [51:0]  accumulator_real_sum,
-  output logic [51:0]  accumulator_real_carry,
-  output logic [51:0]  accumulator_imag_sum,
-  output logic [51:0]  accumulator_imag_carry
+  output logic [53:0]  accumulator_real_sum,
+  output logic [53:0]  accumulator_real_carry,
+  output logic [53:0]  accumulator_imag_sum,
+  output logic [53:0]  accumulator_imag_carry
 );
 
   logic lane_enable;
@@ -252,28 +252,28 @@ module pimc_lane (
   // k1 = br (wr + wi), k2 = wr (bi - br), k3 = -wi (br + bi).
   // the tap side is recoded in all three, since its digits change less often
   // than those of the basis
-  logic [51:0] k1_sum;
-  logic [51:0] k1_carry;
-  logic [51:0] k2_sum;
-  logic [51:0] k2_carry;
-  logic [51:0] k3_sum;
-  logic [51:0] k3_carry;
+  logic [53:0] k1_sum;
+  logic [53:0] k1_carry;
+  logic [53:0] k2_sum;
+  logic [53:0] k2_carry;
+  logic [53:0] k3_sum;
+  logic [53:0] k3_carry;
 
-  pimc_booth_mult #(.A_WIDTH(24), .B_WIDTH(23), .WIDTH(52), .NEGATE(1'b0)) u_k1 (
+  pimc_booth_mult #(.A_WIDTH(24), .B_WIDTH(23), .WIDTH(54), .NEGATE(1'b0)) u_k1 (
     .a(tap_sum),
     .b(basis_real),
     .sum(k1_sum),
     .carry(k1_carry)
   );
 
-  pimc_booth_mult #(.A_WIDTH(23), .B_WIDTH(24), .WIDTH(52), .NEGATE(1'b0)) u_k2 (
+  pimc_booth_mult #(.A_WIDTH(23), .B_WIDTH(24), .WIDTH(54), .NEGATE(1'b0)) u_k2 (
     .a(tap_real),
     .b(basis_difference),
     .sum(k2_sum),
     .carry(k2_carry)
   );
 
-  pimc_booth_mult #(.A_WIDTH(23), .B_WIDTH(24), .WIDTH(52), .NEGATE(1'b1)) u_k3 (
+  pimc_booth_mult #(.A_WIDTH(23), .B_WIDTH(24), .WIDTH(54), .NEGATE(1'b1)) u_k3 (
     .a(tap_imag),
     .b(basis_sum),
     .sum(k3_sum),
@@ -283,12 +283,12 @@ module pimc_lane (
   logic        mac_5;
   logic        first_5;
   logic        last_5;
-  logic [51:0] k1_sum_5;
-  logic [51:0] k1_carry_5;
-  logic [51:0] k2_sum_5;
-  logic [51:0] k2_carry_5;
-  logic [51:0] k3_sum_5;
-  logic [51:0] k3_carry_5;
+  logic [53:0] k1_sum_5;
+  logic [53:0] k1_carry_5;
+  logic [53:0] k2_sum_5;
+  logic [53:0] k2_carry_5;
+  logic [53:0] k3_sum_5;
+  logic [53:0] k3_carry_5;
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
@@ -309,12 +309,12 @@ module pimc_lane (
   end
 
   // real = k1 + k3, imag = k1 + k2
-  logic [51:0] product_real_sum;
-  logic [51:0] product_real_carry;
-  logic [51:0] product_imag_sum;
-  logic [51:0] product_imag_carry;
+  logic [53:0] product_real_sum;
+  logic [53:0] product_real_carry;
+  logic [53:0] product_imag_sum;
+  logic [53:0] product_imag_carry;
 
-  pimc_csa42 #(.WIDTH(52)) u_product_real (
+  pimc_csa42 #(.WIDTH(54)) u_product_real (
     .a(k1_sum_5),
     .b(k1_carry_5),
     .c(k3_sum_5),
@@ -323,7 +323,7 @@ module pimc_lane (
     .carry(product_real_carry)
   );
 
-  pimc_csa42 #(.WIDTH(52)) u_product_imag (
+  pimc_csa42 #(.WIDTH(54)) u_product_imag (
     .a(k1_sum_5),
     .b(k1_carry_5),
     .c(k2_sum_5),
@@ -335,10 +335,10 @@ module pimc_lane (
   logic        mac_6;
   logic        first_6;
   logic        last_6;
-  logic [51:0] real_sum_6;
-  logic [51:0] real_carry_6;
-  logic [51:0] imag_sum_6;
-  logic [51:0] imag_carry_6;
+  logic [53:0] real_sum_6;
+  logic [53:0] real_carry_6;
+  logic [53:0] imag_sum_6;
+  logic [53:0] imag_carry_6;
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
@@ -359,15 +359,15 @@ module pimc_lane (
   // carry-save accumulate, one 4:2 level in the loop.
   // the carry-propagate add follows the sweep in the cancel unit, where the
   // lanes are summed
-  logic [51:0] next_real_sum;
-  logic [51:0] next_real_carry;
-  logic [51:0] next_imag_sum;
-  logic [51:0] next_imag_carry;
-  logic [51:0] keep;
+  logic [53:0] next_real_sum;
+  logic [53:0] next_real_carry;
+  logic [53:0] next_imag_sum;
+  logic [53:0] next_imag_carry;
+  logic [53:0] keep;
 
-  assign keep = {52{!first_6}};
+  assign keep = {54{!first_6}};
 
-  pimc_csa42 #(.WIDTH(52)) u_accumulate_real (
+  pimc_csa42 #(.WIDTH(54)) u_accumulate_real (
     .a(accumulator_real_sum & keep),
     .b(accumulator_real_carry & keep),
     .c(real_sum_6),
@@ -376,7 +376,7 @@ module pimc_lane (
     .carry(next_real_carry)
   );
 
-  pimc_csa42 #(.WIDTH(52)) u_accumulate_imag (
+  pimc_csa42 #(.WIDTH(54)) u_accumulate_imag (
     .a(accumulator_imag_sum & keep),
     .b(accumulator_imag_carry & keep),
     .c(imag_sum_6),
