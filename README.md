@@ -76,8 +76,14 @@ lists every run.
     cause is traced to the slow convergence of the correlated lane basis
     at full drive (`runs/2026-12-26-workload-convergence-cause.rst`).
 - Known weaknesses and limitations of 1.1 are listed in its release notes.
-- The commits after `a5cd8e3` change records, docs and the model's
-  precision check only, so the RTL, flow and figures are those of 1.1.
+- Release 1.2, the respin on the 1.1 outline, is in progress. Its RTL is
+  frozen at `becf4ed`: the lane sum is exact in 54-bit carry-save rows, and
+  the register file's 759 field bits are behind a clock gate. Synthesis
+  gives 112,269 cells (1.1: 111,865 by the same count). At `becf4ed`,
+  `signoff run --only lock,design,bench,mutants,coverage` passed: the bench
+  16 of 16 runs, with the two new lane-sum wrap cases in the corner run,
+  and mutants and coverage as before (one survivor, control mutant 92).
+  The layout, and so every figure in the table above, is still that of 1.1.
 
 ## Building and signing off
 
