@@ -32,6 +32,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 	check-ir-drop check-views check-scan-shift-fails check-four-state-fails check-clock-tree-fails \
 	check-gated-flops-fails check-cell-mix-fails check-views-fails check-own-checks-fails \
 	check-power-runs-fails check-ir-drop-fails check-floorplan check-floorplan-fails check-model check-model-fails \
+	check-cancel check-cancel-fails \
 	power-sources check-power-sources runs-place runs-pictures runs-units runs-congestion runs-ir \
 	power-breakdown power-cts \
 	early bench validate clean proof-mutant92 proof-mutant92-fails FORCE
@@ -580,6 +581,40 @@ check-model-fails:
 		{ echo "check-model-fails: the row of a passing test was not refused"; exit 1; }
 	@echo "check-model-fails: the unlisted failure and the row of a passing test were refused, as they should be"
 
+# the cancel unit alone against the specification's estimate, over the
+# range of sums that the lanes can hold
+CANCEL_BENCH := tests/cancel/pimc_cancel_tb.sv
+CANCEL := $(BUILD)/check_cancel
+CANCEL_VERILATOR := timeout 600 verilator --binary --timing -j 3 -Wno-fatal --top-module pimc_cancel_tb
+
+define cancel_bench
+	@rm -rf $(1) && mkdir -p $(1)
+	@$(CANCEL_VERILATOR) --Mdir $(1)/obj -o pimc_cancel_tb $(2) $(CANCEL_BENCH) > $(1)/build.log 2>&1 || \
+		{ tail -20 $(1)/build.log; echo "FAIL check_cancel: the bench did not build"; exit 1; }
+	@timeout 300 $(1)/obj/pimc_cancel_tb > $(1)/run.log 2>&1; echo "exit $$?" >> $(1)/run.log
+	@grep -E "^(check_cancel:|PASS|FAIL)" $(1)/run.log | head -40
+endef
+
+check-cancel:
+	$(call cancel_bench,$(CANCEL),rtl/pimc_cancel.sv)
+	@grep -q "^PASS check_cancel" $(CANCEL)/run.log && grep -q "^exit 0$$" $(CANCEL)/run.log || \
+		{ grep -q "^FAIL check_cancel" $(CANCEL)/run.log || echo "FAIL check_cancel: no verdict, see $(CANCEL)/run.log"; \
+		exit 1; }
+
+# Release 1.1 adds the lane sums modulo 2^52, so its cancel unit, taken from
+# the release commit, must fail the check at the wrap.
+CANCEL_RELEASE_1_1 := a5cd8e36156bc1f3204aaa108cc8da36bba8355a
+check-cancel-fails:
+	@mkdir -p $(BUILD)/bad
+	@git show $(CANCEL_RELEASE_1_1):rtl/pimc_cancel.sv > $(BUILD)/bad/pimc_cancel_1_1.sv || \
+		{ echo "check-cancel-fails: no release 1.1 commit in this clone"; exit 1; }
+	$(call cancel_bench,$(BUILD)/bad/check_cancel,$(BUILD)/bad/pimc_cancel_1_1.sv)
+	@! grep -q "^exit 0$$" $(BUILD)/bad/check_cancel/run.log && \
+		grep -q "^FAIL check_cancel: .* estimates differ" $(BUILD)/bad/check_cancel/run.log && \
+		grep -q "^check_cancel: sums nearest zero that differ are 2251799805296640 " $(BUILD)/bad/check_cancel/run.log || \
+		{ echo "check-cancel-fails: the release 1.1 unit was not refused at its wrap"; exit 1; }
+	@echo "check-cancel-fails: the release 1.1 unit was refused from a sum of 2^51 - 2^23 on, as it should be"
+
 validate:
 	signoff validate signoff/$(TOP).toml
 
@@ -638,8 +673,8 @@ proof-mutant92-fails:
 
 # CI places without the timing-driven iterations, which would triple its time
 ci: TIMING_DRIVEN := 0
-ci: validate check-model bench place check-power-sources early check-floorplan check-floorplan-fails \
-	check-own-checks-fails
+ci: validate check-model check-cancel check-cancel-fails bench place check-power-sources early check-floorplan \
+	check-floorplan-fails check-own-checks-fails
 
 clean:
 	rm -rf $(BUILD)
