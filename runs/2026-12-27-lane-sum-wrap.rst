@@ -202,3 +202,10 @@ the bench. It pushes one estimate at a time and leaves the two-entry queue
 to the top-level testbench. ``check-cancel-fails`` needs the release commit,
 which a shallow clone lacks. The lane 0 limit rests on an NCO vector length
 taken from sampled phases with a margin, not from every phase.
+
+``model/filter_precision.py`` takes every case of the generator by default,
+so it now runs the two new cases too. At 20-bit taps on the 23-bit basis
+(``python3 model/filter_precision.py 3 0 sum_wrap_positive
+sum_wrap_negative``) it fails its mean limit on both (mean -0.184 and
+-0.234 LSB in Q against 0.1), so the widths of the filter arithmetic
+budget are not admitted over the new case set. That change is not built.
