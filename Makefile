@@ -602,7 +602,8 @@ check-cancel:
 		exit 1; }
 
 # Release 1.1 adds the lane sums modulo 2^52, so its cancel unit, taken from
-# the release commit, must fail the check at the wrap.
+# the release commit, must fail the check at the wrap. This runs outside CI,
+# since it needs the release commit in the clone's history.
 CANCEL_RELEASE_1_1 := a5cd8e36156bc1f3204aaa108cc8da36bba8355a
 check-cancel-fails:
 	@mkdir -p $(BUILD)/bad
@@ -673,7 +674,7 @@ proof-mutant92-fails:
 
 # CI places without the timing-driven iterations, which would triple its time
 ci: TIMING_DRIVEN := 0
-ci: validate check-model check-cancel check-cancel-fails bench place check-power-sources early check-floorplan \
+ci: validate check-model check-cancel bench place check-power-sources early check-floorplan \
 	check-floorplan-fails check-own-checks-fails
 
 clean:

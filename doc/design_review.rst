@@ -6,8 +6,9 @@ through it. Each row gives the failing case, its severity, the fix that the
 specification adopted (or why there is none), and the testbench run or flow
 run that covers it. Runs named ``test=...`` are runs of the top-level
 testbench. Cases R1 to R17 come from the first review of the plan, S1 to S5
-from a second one, and R18 to R22 from the review of the release 1.2
-change to the filter arithmetic.
+from a second one, R18 to R22 from the review of the release 1.2
+change to the filter arithmetic, and R23 to R27 from the review of the
+release 1.2 respin.
 
 First review
 ------------
@@ -188,3 +189,47 @@ again.
      - Lane regions that reach the core edges fail detailed placement on the port buffers.
      - Any region stops short of the core edges and the pin buffers, and later buffers join their lane's group.
      - not built; the floorplan is release 1.1's
+
+Respin of release 1.2
+---------------------
+
+The respin keeps the outline, pins, ports, registers, frame schedule,
+latency and power states of release 1.1. It makes the lane sum exact, gates
+the register file's fields, places each lane beside its macros, and adds
+spare cells and decap fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R23
+     - high
+     - Rotating tones cannot wrap the lane sum, since a tone's I and Q stay within its magnitude. The sum of three lanes passes 2^51 only with both carriers held at the corners of their range after every tap has saturated, and the 1.1 RTL then gives +32767 where the exact sum gives -32768.
+     - Two more carry-save bits in each lane's accumulator and in the cancel unit, which make the sum exact by construction with no level added to the accumulate loop. The case and its mirror are bench data.
+     - COVERED_R23
+   * - R24
+     - high
+     - A correction of the 52-bit sum from the top four bits of each lane's rows, with symmetric thresholds, forces -131,072 on rows whose exact estimate is 0.
+     - Not used: the 54-bit rows need no correction.
+     - COVERED_R24
+   * - R25
+     - medium
+     - A new case that exists only in a copy of the sources, or needs a thirteenth bench run, is never run by the sign-off command.
+     - The new cases are files in ``tests/cases`` beside the locked ones, made by the committed generator, and join the case list of an existing run. Each fits in 150,000 cycles.
+     - COVERED_R25
+   * - R26
+     - high
+     - With every register file flop behind the new gate, the write and read ready signals rise only on an edge with a write, which never comes, so no access is accepted.
+     - Only the 759 field bits are behind the gate. The handshake, read data, readback and reset-tracking flops stay on the ungated ``aclk``.
+     - every bench run's AXI4-Lite accesses; ``test=resets``, an access and a readback after ``aresetn`` cut in every cycle of a readback
+   * - R27
+     - high
+     - Spare scan flops with tied inputs added after stitching sit on no chain and take no ``scan_en``, so the floorplan and scan shift checks fail; added before stitching with no clock, they stop the stitcher.
+     - The islands are made after global placement and before stitching. Each spare flop takes its clock from a gated branch of the unit around it and its scan enable from the ``scan_en`` net, with only its data input tied, so it is stitched and reordered like any other flop.
+     - COVERED_R27
+
