@@ -211,17 +211,17 @@ spare cells and decap fill.
      - high
      - Rotating tones cannot wrap the lane sum, since a tone's I and Q stay within its magnitude. The sum of three lanes passes 2^51 only with both carriers held at the corners of their range after every tap has saturated, and the 1.1 RTL then gives +32767 where the exact sum gives -32768.
      - Two more carry-save bits in each lane's accumulator and in the cancel unit, which make the sum exact by construction with no level added to the accumulate loop. The case and its mirror are bench data.
-     - COVERED_R23
+     - ``test=corner`` with the cases ``sum_wrap_positive`` and ``sum_wrap_negative``, which fail on 1.1 from sample 2033 (``runs/2026-12-27-lane-sum-wrap.rst``); ``make check-cancel``
    * - R24
      - high
      - A correction of the 52-bit sum from the top four bits of each lane's rows, with symmetric thresholds, forces -131,072 on rows whose exact estimate is 0.
      - Not used: the 54-bit rows need no correction.
-     - COVERED_R24
+     - ``make check-cancel``, with these rows among its 28 directed vectors; a trial correction from the top bits failed 14 of them (``runs/2026-12-27-lane-sum-wrap.rst``)
    * - R25
      - medium
      - A new case that exists only in a copy of the sources, or needs a thirteenth bench run, is never run by the sign-off command.
      - The new cases are files in ``tests/cases`` beside the locked ones, made by the committed generator, and join the case list of an existing run. Each fits in 150,000 cycles.
-     - COVERED_R25
+     - ``signoff run --only lock,design,bench``: 16 of 16 runs with the new cases in the corner run, 70,508 cycles each
    * - R26
      - high
      - With every register file flop behind the new gate, the write and read ready signals rise only on an edge with a write, which never comes, so no access is accepted.
@@ -231,5 +231,5 @@ spare cells and decap fill.
      - high
      - Spare scan flops with tied inputs added after stitching sit on no chain and take no ``scan_en``, so the floorplan and scan shift checks fail; added before stitching with no clock, they stop the stitcher.
      - The islands are made after global placement and before stitching. Each spare flop takes its clock from a gated branch of the unit around it and its scan enable from the ``scan_en`` net, with only its data input tied, so it is stitched and reordered like any other flop.
-     - COVERED_R27
+     - not yet run: the scan shift and floorplan checks on the respin's layout
 
