@@ -154,8 +154,8 @@ puts "cts: $merged gates moved onto their upper gate's clock"
 # A gate's registers can spread over a whole lane band, and its own
 # tree would cross the block once more below the gate. Each gate is split
 # into clones (same clock, enable and test enable), one for each group of
-# nearby sinks, and placed at the group's centre. A group holds at most 40
-# sinks within 15 um of its centre.
+# nearby sinks, and centred on the median of the group's sinks. A group holds
+# at most 40 sinks within 15 um of its centre.
 proc sink_groups {points} {
     set count [llength $points]
     set groups [expr {max(1, ($count + 39) / 40)}]
@@ -227,6 +227,25 @@ proc gate_sinks {gate} {
     return $sinks
 }
 
+proc sink_median {gate} {
+    set xs {}
+    set ys {}
+    foreach iterm [gate_sinks $gate] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set middle [expr {[llength $xs] / 2}]
+    return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+proc place_at_median {gate} {
+    lassign [sink_median $gate] x y
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+}
+
 # A clone for one macro clock pin
 # The clone stands beside the pin and drives it alone, so the macro is
 # clocked at the depth of the gates' outputs. Hung on a buffer
@@ -289,10 +308,10 @@ proc split_gate {gate} {
     if {![llength $points]} {
         return $added
     }
-    lassign [sink_groups $points] centres members
+    set members [lindex [sink_groups $points] 1]
     set index 0
-    foreach centre $centres group_points $members {
-        lassign $centre cx cy
+    set clones {}
+    foreach group_points $members {
         if {$index == 0} {
             set clone $gate
         } else {
@@ -311,12 +330,17 @@ proc split_gate {gate} {
                 $iterm connect $net
             }
         }
-        $clone setLocation [expr {int($cx)}] [expr {int($cy)}]
-        $clone setPlacementStatus PLACED
+        lappend clones $clone
+        incr index
+    }
+
+    # placed once every group is on its own net
+    foreach clone $clones {
+        place_at_median $clone
+        lassign [$clone getLocation] x y
         set test_enable [$clone findITerm SE]
         $test_enable disconnect
-        $test_enable connect [scan_enable_net $cx $cy]
-        incr index
+        $test_enable connect [scan_enable_net $x $y]
     }
     return [expr {$index - 1 + $added}]
 }
@@ -347,10 +371,35 @@ foreach gate $gates {
 }
 puts [format "cts: %d gates, %d clones added" [llength $gates] $clones]
 
+# gates apart
+# Of two gates whose clock pins lie on one point the tree builder leaves one
+# off the tree, with its CLK unconnected, and gates centred on one median did
+# that. A gate whose clock pin falls on another's is shifted by its width
+# until the point is free.
+set clock_points {}
+set shifted 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    while 1 {
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        if {![dict exists $clock_points "$x $y"]} {
+            break
+        }
+        lassign [$inst getLocation] gate_x gate_y
+        $inst setLocation [expr {$gate_x + [[$inst getMaster] getWidth]}] $gate_y
+        incr shifted
+    }
+    dict set clock_points "$x $y" 1
+}
+puts "cts: $shifted gates shifted off another gate's clock pin"
+
 # gates sized for their groups
-# A gate now drives its flops without a buffer between, so its size follows
-# its load, which keeps the gates' delays close at about 45 ps at SS. The
-# macro clones keep the ICGx5, which one macro clock pin needs.
+# A gate drives its flops without a buffer between, so its size follows its
+# load. These sizes by register count give the tree builder about the right
+# input pins, and every gate is sized again on the built tree. The macro
+# clones start at the ICGx5, which one macro clock pin needs.
 set gate_sizes {8 ICGx2 20 ICGx3 30 ICGx4}
 set size_count {}
 foreach inst [$block getInsts] {
@@ -703,6 +752,119 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# clock gates sized for the built tree
+# The SDC sets no clock-path slew limit, and sign-off holds the registers'
+# clock pins to 60 ps at TT. The ECO steps up a gate whose registers read
+# more than 62 ps at SS once routed, and every gate that it stepped up on the
+# 1.1 layout read more than 53 ps here, with the placement estimate
+# (runs/2026-12-27-clock-gate-legalization.rst). So a gate over 53 ps takes
+# the next size up. A gate steps down only while the smaller size reads at
+# most 47 ps, which stays under 62 ps at the largest ratio of routed to
+# estimated slew seen on that layout (1.31).
+# The kit's ICGx2p67DC and ICGx4DC drive no better than the ICGx3 and ICGx4
+# at more than twice the clock pin load, and ICGx1 and ICGx5p33DC have no
+# SLVT gate-level model in the testbench, so they are left out.
+set gate_up_bound 53.0
+set gate_down_bound 47.0
+set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set gate_pins {}
+set register_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pins {}
+    set registers 1
+    foreach iterm [gate_sinks $inst] {
+        lappend pins [get_pins [$iterm getName]]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set registers 0
+        }
+    }
+    dict set gate_pins $inst $pins
+    if {$registers} {
+        dict set register_gates $inst [[$inst getMaster] getName]
+    }
+}
+
+proc sinks_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc swap_size {inst size} {
+    regexp {_ASAP7_75t_\w+$} [[$inst getMaster] getName] flavour
+    $inst swapMaster [[ord::get_db] findMaster $size$flavour]
+}
+
+# A larger gate loads the tree above it more, so the estimate is made again
+# after each round.
+set largest [expr {[llength $gate_sizes] - 1}]
+for {set round 1} {$round <= 3} {incr round} {
+    set up 0
+    set down 0
+    set over {}
+    dict for {inst pins} $gate_pins {
+        regexp {^(ICG[^_]*)_} [[$inst getMaster] getName] -> size
+        set index [lsearch $gate_sizes $size]
+        if {$index < 0} {
+            error "cts: clock gate [$inst getName] is a [[$inst getMaster] getName], which has no place in the size list"
+        }
+        set start $index
+        set slew [sinks_slew $pins]
+        if {$slew > $gate_up_bound} {
+            while {$slew > $gate_up_bound && $index < $largest} {
+                incr index
+                swap_size $inst [lindex $gate_sizes $index]
+                set slew [sinks_slew $pins]
+            }
+            if {$index > $start} {
+                incr up
+            }
+            if {$slew > $gate_up_bound} {
+                lappend over [format "%s %.1f ps" [$inst getName] $slew]
+            }
+            continue
+        }
+        while {$index > 0} {
+            swap_size $inst [lindex $gate_sizes [expr {$index - 1}]]
+            if {[sinks_slew $pins] > $gate_down_bound} {
+                swap_size $inst [lindex $gate_sizes $index]
+                break
+            }
+            incr index -1
+        }
+        if {$index < $start} {
+            incr down
+        }
+    }
+    puts "cts: gate sizing round $round: $up up, $down down, [llength $over] over $gate_up_bound ps at the largest size"
+    foreach gate $over {
+        puts "cts: $gate at the largest size"
+    }
+    estimate_parasitics -placement
+    if {$up == 0 && $down == 0} {
+        break
+    }
+}
+set size_count {}
+dict for {inst pins} $gate_pins {
+    regexp {^(ICG[^_]*)_} [[$inst getMaster] getName] -> size
+    dict incr size_count $size
+}
+puts "cts: gates by size on the tree $size_count"
+
+# a resized gate centred on its registers again
+dict for {inst master} $register_gates {
+    if {[[$inst getMaster] getName] ne $master} {
+        place_at_median $inst
+    }
+}
+estimate_parasitics -placement
+
 # aclk delayed to clk
 # The clk domain reads the register file on aclk directly, so the two trees
 # must end together. The aclk tree is far shallower, so a chain of buffers
@@ -777,6 +939,19 @@ write_db $out/cts.odb
 # tree and timing after repair
 estimate_parasitics -placement
 report_tree repaired
+set moved 0
+set farthest 0.0
+dict for {inst master} $register_gates {
+    lassign [sink_median $inst] x y
+    set box [$inst getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / 1000.0}]
+    if {$distance > 2.0} {
+        incr moved
+    }
+    set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "tree repaired: %d of %d register clock gates more than 2 um from the median of their registers, the farthest %.1f um" \
+    $moved [dict size $register_gates] $farthest]
 set reports $out/reports
 file mkdir $reports
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} \
