@@ -234,6 +234,32 @@ if {$step eq "repair"} {
         $inst setPlacementStatus PLACED
     }
 
+    # clock gates resized and moved in this pass
+    set resized 0
+    foreach gate $slow_gates {
+        if {[llength [lindex $gate 1]] == 1} {
+            incr resized
+        }
+    }
+    set moved 0
+    set farthest 0.0
+    set micron [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match ICG* [[$inst getMaster] getName]] || ![info exists placed($name)]} {
+            continue
+        }
+        lassign [lindex $placed($name) 1] x y
+        lassign [$inst getLocation] new_x new_y
+        set distance [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $micron}]
+        if {$distance > 2.0} {
+            incr moved
+        }
+        set farthest [expr {max($farthest, $distance)}]
+    }
+    puts [format "eco pass %d: %d clock gates resized, %d moved more than 2 um, the farthest by %.1f um" \
+        $pass $resized $moved $farthest]
+
     # wires of every net on a new, resized or moved cell, and of every net
     # whose pins changed
     set changed 0
