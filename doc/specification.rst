@@ -474,15 +474,19 @@ Both clock trees start at a BUFx24 beside their port. Before the tree is
 built, a synthesized clock gate below a unit's root gate is moved onto the
 root gate's clock, with an AND of the two enables, so that no register is
 behind more than one gate. Each gate is then split into clones that share
-its clock, enable and test enable: one at the centre of each group of at
-most 40 registers within 15 um, and one beside each macro clock pin that it
-clocks. Each gate or clone drives its group with no buffer below it, and is
-sized for the group (``ICGx2`` up to 8 registers, ``ICGx3`` up to 20,
-``ICGx4`` up to 30, ``ICGx5`` above, and ``ICGx5`` for a macro clock pin),
-all SLVT. The tree builder then buffers only the two root nets, with SLVT
-BUFx12 cells, to the gates and to the registers that no gate clocks. A
-chain of buffers ahead of the ``aclk`` port buffer brings the mean arrival
-of ``aclk`` to that of ``clk``.
+its clock, enable and test enable: one centred on the median of each group
+of at most 40 registers within 15 um, and one beside each macro clock pin
+that it clocks. Each gate or clone drives its group with no buffer below it.
+It starts at a size for the group (``ICGx2`` up to 8 registers, ``ICGx3`` up
+to 20, ``ICGx4`` up to 30, ``ICGx5`` above, and ``ICGx5`` for a macro clock
+pin), all SLVT. The tree builder then buffers only the two root nets, with
+SLVT BUFx12 cells, to the gates and to the registers that no gate clocks.
+On the built tree every gate is sized again for the slew at its registers
+at SS with the placement estimate, in up to three rounds: a gate over 53 ps
+takes the next size up, to ``ICGx6p67DC`` and ``ICGx8DC``, and a gate steps
+down while the smaller size reads at most 47 ps. A chain of buffers ahead of
+the ``aclk`` port buffer brings the mean arrival of ``aclk`` to that of
+``clk``.
 
 The targets are 80 ps of skew and 350 ps (``clk``) or 420 ps (``aclk``) of
 insertion delay. They are read at every corner, so SS binds, over every
