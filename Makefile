@@ -135,7 +135,7 @@ $(BUILD)/cts.inputs: $(BUILD)/placed.odb $(SDC) flow/corners.tcl flow/scan_enabl
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs $(LIB_DIR)/views $(FAST_LIB_DIR)/views
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
-	@grep -E "^tree (built|repaired) .*(sinks|slew|median)|^cts: gate sizing|^worst slack|^tns|^scan_en slew" $(LOGS)/cts.log
+	@grep -E "^tree (built|repaired)[ :].*(sinks|slew|median)|^cts: gate sizing|^worst slack|^tns|^scan_en slew" $(LOGS)/cts.log
 
 cts: $(BUILD)/cts.odb
 

@@ -60,6 +60,7 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-27  525e6a9     cts        +27.6      0            +6.4   --        --     16,928       2026-12-27-filter-arithmetic-budget
 12-27  525e6a9     cts        +28.0      0            -1.2   --        --     16,804       2026-12-27-filter-arithmetic-budget
 12-27  525e6a9     cts        +28.9      0            +8.7   --        --     15,922       2026-12-27-filter-arithmetic-budget
+12-27  33bcc89     cts        +28.2      0            +9.6   --        --     17,507       2026-12-27-tree-gate-sizing
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -93,4 +94,6 @@ stopped in the detailed route. The three rows of
 ``525e6a9`` are the filter arithmetic trials, each a patch on that commit
 in a copy outside the repository: filter operands of 20 by 23, 20 by 21
 and 18 by 18 bits, built to the clock tree for their power runs. The first
-ran on 4 threads, the others on the flow's 8.
+ran on 4 threads, the others on the flow's 8. The row of ``33bcc89`` is
+the tree with its gates sized for their load, run alone on 2 threads from
+the placed database of the 1.1 release run.
