@@ -167,6 +167,7 @@ $(BUILD)/final.inputs: $(BUILD)/eco.odb flow/final.tcl FORCE
 
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+	@grep "^fill:" $(LOGS)/final.log
 
 # GDS from the DEF with the platform's layer map and the cells' layouts
 # The lane, detector and alignment macros have no layout, so their cells
@@ -299,8 +300,8 @@ IR_DIR := $(BUILD)/ir
 IR_INPUTS = POWER_ODB=$(BUILD)/final.odb POWER_LIB_DIR=$(POWER_DIR)/lib_typ POWER_SPEF=$(POWER_DIR)/pimc.spef \
 	POWER_SAIF=$(POWER_DIR)/workload.window.saif
 
-# The netlist without tap and fill cells is simulated, since those cells have
-# no signal pins and would only lengthen the gate-level build.
+# The netlist without tap, filler and decap cells is simulated, since those
+# cells have no signal pins and would only lengthen the gate-level build.
 check-power-runs: $(BUILD)/final.odb $(VIEWS)/$(TOP).v
 	$(call own_check,power_runs,nice timeout 10800 $(PYTHON) scripts/power_runs.py $(BUILD)/final.odb \
 		$(VIEWS)/$(TOP).v $(POWER_DIR))

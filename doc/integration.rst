@@ -178,6 +178,11 @@ The full-load and frozen runs carry the same traffic, both carriers at full
 scale, and differ only in that every decision of the detector freezes. The
 frozen ratio misses its 70% target and stands in ``signoff/pending``.
 
+From release 1.2 the fill holds the kit's decap cells wherever they fit.
+They have no Liberty view, so their leakage is in none of these figures,
+the idle and frozen ratios included. Releases 1.0 and 1.1 were filled with
+fillers only.
+
 The split of the same three runs by unit and by cell class is recorded in
 ``runs/2026-12-26-power-release.rst`` (``make power-breakdown``). Its cell
 classes, in mW and in % of full load:

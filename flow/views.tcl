@@ -186,8 +186,9 @@ switch $::env(VIEW) {
     }
 
     netlist {
-        # taps and fillers have no signal pins and no Liberty view, so the
-        # netlist that goes with the SPEF and the timing model leaves them out
+        # taps, fillers and decap cells have no signal pins and no Liberty
+        # view, so the netlist that goes with the SPEF and the timing model
+        # leaves them out
         set physical {}
         foreach lib [[ord::get_db] getLibs] {
             foreach master [$lib getMasters] {

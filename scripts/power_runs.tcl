@@ -1,7 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_db $::env(POWER_ODB)
 
-# netlist of the database for the simulation, without taps and fillers
+# netlist of the database for the simulation, without taps, fillers and decap cells
 if {[info exists ::env(POWER_NETLIST)]} {
     set physical {}
     foreach lib [[ord::get_db] getLibs] {

@@ -251,7 +251,8 @@ def cell_models(netlist, liberty_dirs, work):
     """Verilog models of every cell of the netlist, built by Yosys from Liberty.
 
     Clock gates and memories keep the project's own models. Cells with no
-    Liberty function and no pins (taps, fillers) become empty modules."""
+    Liberty function and no pins (taps, fillers, decap cells) become empty
+    modules."""
     own = model_directions(MEMORY_MODELS + [CLOCK_GATE_MODELS])
     wanted = set(netlist.cells_used()) - set(own)
     liberty = os.path.join(work, "cells.lib")

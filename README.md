@@ -52,7 +52,9 @@ netlist with extracted parasitics.
 The skew, insertion delay, SLVT, gated-flop, power and drop figures come
 from the project's own checks (`scripts/`), the rest from the sign-off
 command. The memory figure is the specification's count, since the memory
-views carry no power data. The release notes (`doc/release-1.0.rst`,
+views carry no power data. From release 1.2 the fill holds decap cells,
+whose leakage is outside the power figures and ratios, since the kit gives
+them no Liberty view. The release notes (`doc/release-1.0.rst`,
 `doc/release-1.1.rst`) give every figure at each corner, and `runs/runs.rst`
 lists every run.
 
