@@ -30,7 +30,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 .PHONY: all ci synth floorplan pdn place cts route eco final runs-final views signoff macro-views \
 	check-scan-shift check-four-state check-clock-tree check-cell-mix check-gated-flops check-power-runs \
 	check-ir-drop check-views check-scan-shift-fails check-four-state-fails check-clock-tree-fails \
-	check-gated-flops-fails check-cell-mix-fails check-views-fails check-own-checks-fails \
+	check-gated-flops-fails check-cell-mix-fails check-views-fails check-own-checks-fails check-spares check-spares-fails \
 	check-power-runs-fails check-ir-drop-fails check-floorplan check-floorplan-fails check-model check-model-fails \
 	check-cancel check-cancel-fails \
 	power-sources check-power-sources runs-place runs-pictures runs-units runs-congestion runs-ir \
@@ -106,7 +106,8 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
 pdn: $(BUILD)/pdn.odb
 
 # placement with the scan chains
-$(BUILD)/place.inputs: $(BUILD)/pdn.odb $(SDC) flow/common.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place.tcl FORCE
+$(BUILD)/place.inputs: $(BUILD)/pdn.odb $(SDC) flow/common.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
+		flow/place.tcl FORCE
 	$(call checksums,TIMING_DRIVEN=$(TIMING_DRIVEN))
 
 $(BUILD)/placed.odb: $(BUILD)/place.inputs
@@ -555,6 +556,22 @@ check-floorplan-fails: $(BUILD)/placed.odb
 		grep -q "check_floorplan: .* failures" $(BUILD)/bad/check.log && \
 		echo "check-floorplan-fails: the broken floorplan was refused, as it should be"
 
+# spare cells by kind, their distance from every row site, and utilization
+# with and without them
+check-spares: $(BUILD)/placed.odb
+	$(call own_check,spares,$(CHECK_PYTHON) scripts/check_spares.py $<)
+
+# the check must fail once an island is taken out
+$(BUILD)/bad/spares.odb: $(BUILD)/placed.odb tests/cases/bad_spares.tcl
+	@mkdir -p $(BUILD)/bad
+	$(CHECK_OPENROAD) tests/cases/bad_spares.tcl
+
+check-spares-fails: $(BUILD)/bad/spares.odb
+	$(CHECK_PYTHON) scripts/check_spares.py $< > $(BUILD)/bad/spares.log 2>&1 || true
+	@grep -E "^(FAIL|spare_instances|spare_distance)" $(BUILD)/bad/spares.log
+	@grep -q "^FAIL check_spares: the site at .* from the nearest flop" $(BUILD)/bad/spares.log && \
+		echo "check-spares-fails: the layout with an island taken out was refused, as it should be"
+
 # the model self-check; a test named after a pending key must fail, on its
 # assertion, and every other test must pass
 check-model:
@@ -676,7 +693,7 @@ proof-mutant92-fails:
 # CI places without the timing-driven iterations, which would triple its time
 ci: TIMING_DRIVEN := 0
 ci: validate check-model check-cancel bench place check-power-sources early check-floorplan \
-	check-floorplan-fails check-own-checks-fails
+	check-floorplan-fails check-spares check-spares-fails check-own-checks-fails
 
 clean:
 	rm -rf $(BUILD)

@@ -493,6 +493,48 @@ insertion delay. They are read at every corner, so SS binds, over every
 register and macro clock pin, with the insertion delay taken as the latest
 arrival.
 
+Spare cells and fill
+~~~~~~~~~~~~~~~~~~~~
+
+Islands of spare cells serve metal-only changes. They are placed after
+global placement and before scan stitching, on every other point of a grid
+of about 18 um over the core (13 by 11 points, an even number of steps
+each way so that every corner holds an island). A point inside a macro's
+halo widened by 2 um moves to the nearest free point beyond the keep-out's
+edge, and points on the core edge are pulled 6 um in, clear of the port
+buffers. An island inside a placement region joins that region's group.
+
+=================  ==========================  =====  ============================================
+kind               cell                        count  inputs and outputs
+=================  ==========================  =====  ============================================
+inverter           ``INVx1_ASAP7_75t_R``       3      inputs tied low, output open, dont_touch
+NAND2, NOR2        ``NAND2x1``, ``NOR2x1``     2, 2   inputs tied low, output open, dont_touch
+AOI21, OAI21       ``AOI21x1``, ``OAI21x1``    2, 2   inputs tied low, output open, dont_touch
+multiplexer        ``AO22x1_ASAP7_75t_R``      1      inputs tied low, output open, dont_touch
+XOR2               ``XOR2x1_ASAP7_75t_R``      1      inputs tied low, output open, dont_touch
+scan flop          ``SDFHx1_ASAP7_75t_L``      1      D tied low, clock, scan enable and chain as any flop
+tie cells          ``TIELOx1``, ``TIEHIx1``    1, 1   dont_touch, the low one drives the island's inputs
+=================  ==========================  =====  ============================================
+
+The kit has no two-input multiplexer, so an AO22 with a spare inverter on
+its select stands for one. The spare flop takes the clock net of the
+nearest register behind a unit's root gate (a gate that clocks other gates,
+or one clocked by such a gate), so it is stopped in idle, and is counted
+among the gated flops. Its scan enable comes from ``scan_en`` and its scan
+input and output from the chain stitching. It is not dont_touch, because
+the tree builder stops on a dont_touch flop.
+
+Every row site must lie within 25 um, measured as Manhattan distance to the
+centre of the cell, of an unused spare of each kind. ``make check-spares``
+measures it on the placed layout, with the count of each kind and the
+utilization with and without the spares.
+
+After routing, each gap in a row is filled in the threshold voltage of the
+cell to its left, with the kit's decap cells (``DECAPx10`` down to
+``DECAPx1``, four sites and wider) where they fit and fillers in the rest.
+The decap cells have LEF and GDS views but no Liberty view, so their
+leakage is outside every power figure.
+
 Targets
 -------
 

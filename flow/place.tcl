@@ -15,6 +15,7 @@ if {$::env(TIMING_DRIVEN)} {
     lappend placement_options -timing_driven
 }
 global_placement {*}$placement_options
+source [file dirname [info script]]/spares.tcl
 
 source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/scan_enable.tcl

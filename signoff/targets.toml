@@ -24,3 +24,6 @@ activity_pins_min_pct = 95.0
 
 [ir_drop]
 load_scale = 1.25                    # specification, Targets: static IR drop, at 1.25 times full-load power
+
+[spares]
+distance_max_um = 25.0               # specification, Floorplan and clock trees: spare cells, Manhattan distance from a row site
