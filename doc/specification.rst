@@ -518,9 +518,8 @@ tie cells          ``TIELOx1``, ``TIEHIx1``    1, 1   dont_touch, the low one dr
 
 The kit has no two-input multiplexer, so an AO22 with a spare inverter on
 its select stands for one. The spare flop takes the clock net of the
-nearest register behind a unit's root gate (a gate that clocks other gates,
-or one clocked by such a gate), so it is stopped in idle, and is counted
-among the gated flops. Its scan enable comes from ``scan_en`` and its scan
+nearest register on a unit's root gate (a gate that clocks other gates),
+so it is stopped in idle and counted among the gated flops. Its scan enable comes from ``scan_en`` and its scan
 input and output from the chain stitching. It is not dont_touch, because
 the tree builder stops on a dont_touch flop.
 

@@ -77,10 +77,11 @@ proc spare_site {x y} {
 }
 
 # gated clock branches
-# A spare flop takes its clock from a branch behind a unit's root gate,
-# which closes in idle: the output of a gate that clocks other gates, or of
-# a gate clocked by one. Gates straight on a clock port with no gate below
-# them (stream inputs, cancel, sweep, register file) may run in idle.
+# A spare flop takes the clock net of a unit's root gate (a gate that clocks
+# other gates), which closes in idle and takes its enable straight from a
+# flop. On the synthesized gates below a root gate, whose enables become the
+# AND of both at the tree, the sign-off equivalence check left 51 of 72
+# spare flops undecided (runs/2026-12-27-spare-cells.rst).
 proc clock_gate_of {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
@@ -89,10 +90,7 @@ proc clock_gate_of {net} {
     return [$driver getInst]
 }
 
-proc gated_in_idle {gate} {
-    if {[clock_gate_of [[$gate findITerm CLK] getNet]] ne "NULL"} {
-        return 1
-    }
+proc is_root_gate {gate} {
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
             return 1
@@ -102,7 +100,7 @@ proc gated_in_idle {gate} {
 }
 
 set gated_registers {}
-set idle_gates {}
+set root_gates {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
@@ -112,16 +110,16 @@ foreach inst [$block getInsts] {
     if {$gate eq "NULL"} {
         continue
     }
-    if {![dict exists $idle_gates $gate]} {
-        dict set idle_gates $gate [gated_in_idle $gate]
+    if {![dict exists $root_gates $gate]} {
+        dict set root_gates $gate [is_root_gate $gate]
     }
-    if {[dict get $idle_gates $gate]} {
+    if {[dict get $root_gates $gate]} {
         lassign [$inst getLocation] x y
         lappend gated_registers [list $x $y $clock_net]
     }
 }
 if {![llength $gated_registers]} {
-    error "spares: no register behind a unit's root gate"
+    error "spares: no register on a unit's root gate"
 }
 
 proc nearest_gated_clock {x y} {
