@@ -72,7 +72,7 @@ Bench on the 1.1 RTL
 --------------------
 
 ``signoff run signoff/pimc.toml --only lock,design,bench -j 3 --out
-build/signoff-bench`` at ``e3ee0ce``::
+build/signoff-bench`` at ``f93a678``::
 
     PASS  design       14 of 14 items passed, 5 s
     FAIL  bench        15 of 16 items passed, 34 s

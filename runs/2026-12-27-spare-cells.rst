@@ -18,16 +18,16 @@ How it ran
   FLOW_THREADS=4 TIMING_DRIVEN=0``) and then with the flow's own settings
   (timing-driven, 8 threads, held to 4 cores by CPU affinity), and ``make
   cts FLOW_THREADS=4`` built the tree on the second.
-- The first version ran from the working tree of ``4ee4038`` before its
+- The first version ran from the working tree of ``4af9820`` before its
   comments were reworded. The sign-off equivalence check failed on its
-  tree (below), so the second version (``51f5160``) takes only the root
+  tree (below), so the second version (``4d4dd5a``) takes only the root
   gates' nets. It ran ``make cts FLOW_THREADS=4 TIMING_DRIVEN=0``.
 - Comparisons without the islands: release 1.1's own placement and tree
   (timing-driven, 8 threads), and a copy of this flow with the
   ``spares.tcl`` line taken out, run outside the repository with the CI
   setting on 4 threads, to the tree.
 - The fill was tried on release 1.1's ``eco.odb``: ``make final`` with
-  ``flow/final.tcl`` of ``79af2fc`` and the GDS, then ``signoff run
+  ``flow/final.tcl`` of ``346fa4d`` and the GDS, then ``signoff run
   signoff/pimc.toml --only drc`` and ``--only lvs``.
 - The sign-off command's ``equiv``, ``structure`` and ``crossings`` checks
   were run on the tree databases from a copy of ``signoff/pimc.toml``

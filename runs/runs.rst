@@ -60,15 +60,15 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-27  525e6a9     cts        +27.6      0            +6.4   --        --     16,928       2026-12-27-filter-arithmetic-budget
 12-27  525e6a9     cts        +28.0      0            -1.2   --        --     16,804       2026-12-27-filter-arithmetic-budget
 12-27  525e6a9     cts        +28.9      0            +8.7   --        --     15,922       2026-12-27-filter-arithmetic-budget
-12-27  33bcc89     cts        +28.2      0            +9.6   --        --     17,507       2026-12-27-tree-gate-sizing
-12-27  4ee4038     placement  0.0        0            --     0 (GR)    --     17,247       2026-12-27-spare-cells
-12-27  4ee4038     placement  -1.5       -1.5         --     0 (GR)    --     17,707       2026-12-27-spare-cells
-12-27  4ee4038     placement  -1.5       -1.5         --     0 (GR)    --     17,582       2026-12-27-spare-cells
-12-27  4ee4038     cts        +29.6      0            +9.2   --        --     17,621       2026-12-27-spare-cells
-12-27  4ee4038     cts        +7.8       0            +8.8   --        --     17,936       2026-12-27-spare-cells
-12-27  51f5160     placement  -1.5       -1.5         --     0 (GR)    --     17,707       2026-12-27-spare-cells
-12-27  51f5160     cts        +8.3       0            +8.4   --        --     18,094       2026-12-27-spare-cells
-12-27  79af2fc     final      --         --           --     --        --     17,507       2026-12-27-spare-cells
+12-27  2e02ed5     cts        +28.2      0            +9.6   --        --     17,507       2026-12-27-tree-gate-sizing
+12-27  4af9820     placement  0.0        0            --     0 (GR)    --     17,247       2026-12-27-spare-cells
+12-27  4af9820     placement  -1.5       -1.5         --     0 (GR)    --     17,707       2026-12-27-spare-cells
+12-27  4af9820     placement  -1.5       -1.5         --     0 (GR)    --     17,582       2026-12-27-spare-cells
+12-27  4af9820     cts        +29.6      0            +9.2   --        --     17,621       2026-12-27-spare-cells
+12-27  4af9820     cts        +7.8       0            +8.8   --        --     17,936       2026-12-27-spare-cells
+12-27  4d4dd5a     placement  -1.5       -1.5         --     0 (GR)    --     17,707       2026-12-27-spare-cells
+12-27  4d4dd5a     cts        +8.3       0            +8.4   --        --     18,094       2026-12-27-spare-cells
+12-27  346fa4d     final      --         --           --     --        --     17,507       2026-12-27-spare-cells
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -102,16 +102,16 @@ stopped in the detailed route. The three rows of
 ``525e6a9`` are the filter arithmetic trials, each a patch on that commit
 in a copy outside the repository: filter operands of 20 by 23, 20 by 21
 and 18 by 18 bits, built to the clock tree for their power runs. The first
-ran on 4 threads, the others on the flow's 8. The row of ``33bcc89`` is
+ran on 4 threads, the others on the flow's 8. The row of ``2e02ed5`` is
 the tree with its gates sized for their load, run alone on 2 threads from
-the placed database of the 1.1 release run. The rows of ``4ee4038`` are
+the placed database of the 1.1 release run. The rows of ``4af9820`` are
 the first version of the spare-cell islands on the 1.1 netlist and
 floorplan, run from the working tree of that commit before its comments
 were reworded: the placement with the flow's settings (held to 4 cores),
 with the CI setting on 4 threads, the same CI placement without the
 islands from a copy of the flow outside the repository, and the trees on 4
 threads from the first and from the one without islands. The rows of
-``51f5160`` are the second version with the CI setting, placement and tree
-on 4 threads. The row of ``79af2fc`` is the decap fill on release 1.1's
+``4d4dd5a`` are the second version with the CI setting, placement and tree
+on 4 threads. The row of ``346fa4d`` is the decap fill on release 1.1's
 ECO database, checked by the sign-off command's deck and LVS rather than
 the router.
