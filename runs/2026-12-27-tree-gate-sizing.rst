@@ -152,6 +152,37 @@ Reading
   was 75.1% (75.08%). How the routed figure of this tree compares was not
   measured.
 
+A trial that splits gates instead
+---------------------------------
+
+A patch outside the repository split a register gate in two, along the
+longer side of its registers' box, wherever the stage would have taken it
+from ``ICGx5`` to ``ICGx6p67DC``. The new half took the gate's clock,
+enable and test enable, and both halves were centred on their registers
+and sized by the same bounds. It ran the same way on 2 threads::
+
+    cts: gate sizing round 1: 59 up, 46 down, 51 split, 0 over 53.0 ps at the largest size
+    cts: gate sizing round 2: 0 up, 102 down, 0 split, 0 over 53.0 ps at the largest size
+    cts: gate sizing round 3: 0 up, 1 down, 0 split, 0 over 53.0 ps at the largest size
+    cts: gates by size on the tree ICGx3 168 ICGx4 164 ICGx5 91 ICGx2 178
+
+=====================================  ================  ================
+figure                                 this run          split trial
+=====================================  ================  ================
+gates, of them ``ICGx6p67DC``          550, 51           601, 0
+worst clock-pin slew, ``clk``          54.3 ps           54.3 ps
+``clk`` skew, SS / FF                  62.8 / 39.0 ps    61.7 / 39.0 ps
+setup / hold after repair              +28.2 / +9.6 ps   +27.9 / +8.6 ps
+hold buffers                           237               240
+full load / idle / frozen (mW)         39.99 / 4.66 /    39.93 / 4.63 /
+                                       30.08             30.03
+frozen / full load                     75.21%            75.21%
+=====================================  ================  ================
+
+Splitting saved 0.06 mW of the 0.17 mW, alike in full load and frozen, so
+the frozen figure stayed at 75.2%. It adds 51 gates and a step to the
+stage for no change in any target, so it was not taken.
+
 What the ECO can be expected to do
 ----------------------------------
 
@@ -183,8 +214,10 @@ Not run
 - No route, ECO or sign-off ran on this tree, so how many gates the ECO
   resizes or moves on it is not known. Those counts come from the next
   release flow run, in the ECO's new line.
-- The frozen figure at the tree is over 1.1's. No variant that meets it
-  was built.
+- The frozen figure at the tree is over 1.1's, in both trees built here.
+  By the estimate above about nine gates at the DC sizes fit within 75.1%,
+  close to the 60 ps row of the table, where the ECO would meet about 21
+  gates.
 - The bounds rest on one layout's ratio of extracted to estimated slew
   (1.1). A gate that is now smaller reads at most 47 ps, which stays under
   the ECO's bound only if the ratio stays under 1.31.

@@ -69,6 +69,7 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-27  4d4dd5a     placement  -1.5       -1.5         --     0 (GR)    --     17,707       2026-12-27-spare-cells
 12-27  4d4dd5a     cts        +8.3       0            +8.4   --        --     18,094       2026-12-27-spare-cells
 12-27  346fa4d     final      --         --           --     --        --     17,507       2026-12-27-spare-cells
+12-27  0df5ad8     cts        +27.9      0            +8.6   --        --     17,503       2026-12-27-tree-gate-sizing
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -115,3 +116,6 @@ threads from the first and from the one without islands. The rows of
 on 4 threads. The row of ``346fa4d`` is the decap fill on release 1.1's
 ECO database, checked by the sign-off command's deck and LVS rather than
 the router.
+The row of ``0df5ad8`` is the
+same tree with gates split in place of the largest sizes, a patch outside
+the repository, not taken.
