@@ -200,4 +200,57 @@ tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
+# lane bands
+# Each lane's cells are held to a band east of its macros during global
+# placement, which otherwise pulls a lane towards the cancel unit and away
+# from its read registers' macros. Each band gets the share of the free core
+# area that its lane has of the cell area, so that lanes and the rest are
+# placed at one density. The bands stop 5.4 um above the core bottom, for
+# the scan pins, and 10.8 um below the top, for the register file under the
+# AXI4-Lite pins. place.tcl removes them after global placement.
+set lane_cells {}
+set lane_area {}
+foreach lane [dict keys $lanes] {
+    dict set lane_cells $lane {}
+    dict set lane_area $lane 0.0
+}
+set logic_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    set inst_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set logic_area [expr {$logic_area + $inst_area}]
+    if {[regexp {^u_filter/g_lane\\?\[(\d+)\\?\]\.u_lane/} [$inst getName] -> lane]} {
+        dict lappend lane_cells $lane $inst
+        dict set lane_area $lane [expr {[dict get $lane_area $lane] + $inst_area}]
+    }
+}
+set free_area [expr {$core_width * $core_height}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set free_area [expr {$free_area - ([microns [$box getDX]] + 2.0 * $halo) * ([microns [$box getDY]] + 2.0 * $halo)}]
+}
+set band_low [expr {$core_ly + 5.4}]
+set band_height [expr {($core_uy - 10.8 - $band_low) / $lane_count}]
+set band_west [expr {$lane_x + [microns [[[lindex [dict get $lanes 0] 0] getMaster] getWidth]]}]
+foreach lane [lsort -integer [dict keys $lanes]] {
+    set width [expr {$free_area * [dict get $lane_area $lane] / $logic_area / $band_height}]
+    set x0 [snap $band_west 0.054]
+    set y0 [snap [expr {$band_low + $lane * $band_height}] 0.27]
+    set x1 [snap [expr {$band_west + $width}] 0.054]
+    set y1 [snap [expr {$band_low + ($lane + 1) * $band_height}] 0.27]
+    set region [odb::dbRegion_create $block lane$lane]
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    set group [odb::dbGroup_create $region lane$lane]
+    foreach inst [dict get $lane_cells $lane] {
+        $group addInst $inst
+    }
+    puts [format "floorplan: lane %d band %.3f %.3f %.3f %.3f, %d cells of %.1f um2, %.0f%% of the band" \
+        $lane $x0 $y0 $x1 $y1 [llength [dict get $lane_cells $lane]] [dict get $lane_area $lane] \
+        [expr {100.0 * [dict get $lane_area $lane] / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+
 write_db $out/floorplan.odb

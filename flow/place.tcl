@@ -9,13 +9,27 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_SL}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# global placement
+# global placement, each lane in its band
+# The timing-driven iterations only weight nets and keep no buffers, because
+# the placer puts every new cell outside the bands, however far from the
+# lane cells that it serves.
 set placement_options {-density 0.75 -pad_left 1 -pad_right 1}
 if {$::env(TIMING_DRIVEN)} {
-    lappend placement_options -timing_driven
+    lappend placement_options -timing_driven -keep_resize_below_overflow 0
 }
 global_placement {*}$placement_options
 source [file dirname [info script]]/spares.tcl
+
+# The bands are removed before any cell is added, so that spare, scan, tie,
+# port, repair, tree and hold cells are placed anywhere and legalization
+# needs no group. Legalization keeps each lane where global placement put it.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 
 source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/scan_enable.tcl
