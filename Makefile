@@ -553,8 +553,17 @@ check-floorplan-fails: $(BUILD)/placed.odb
 	@cat $(BUILD)/bad/check.log | grep -E "^(FAIL|check_floorplan)"
 	@grep -q "FAIL macro .*a lane macro faces east" $(BUILD)/bad/check.log && \
 		grep -q "FAIL keep-out" $(BUILD)/bad/check.log && \
-		grep -q "check_floorplan: .* failures" $(BUILD)/bad/check.log && \
-		echo "check-floorplan-fails: the broken floorplan was refused, as it should be"
+		grep -q "check_floorplan: .* failures" $(BUILD)/bad/check.log || \
+		{ echo "check-floorplan-fails: the broken floorplan passed"; exit 1; }
+	openroad -exit -no_init -no_splash tests/cases/split_lane.tcl
+	openroad -python -exit scripts/check_floorplan.py $(BUILD)/bad/split_lane.odb $(BUILD)/floorplan.odb \
+		> $(BUILD)/bad/split_lane.log 2>&1 || true
+	@grep -E "^(lane|FAIL|check_floorplan)" $(BUILD)/bad/split_lane.log
+	@grep -q "^FAIL lane 0: .* in its largest piece" $(BUILD)/bad/split_lane.log && \
+		! grep -q "^FAIL lane [12]" $(BUILD)/bad/split_lane.log && \
+		grep -q "check_floorplan: .* failures" $(BUILD)/bad/split_lane.log || \
+		{ echo "check-floorplan-fails: the split lane was not refused"; exit 1; }
+	@echo "check-floorplan-fails: the broken floorplan and the split lane were refused, as they should be"
 
 # spare cells by kind, their distance from every row site, and utilization
 # with and without them

@@ -1,6 +1,7 @@
 # openroad -python -exit scripts/check_floorplan.py PLACED_ODB [FLOORPLAN_ODB]
 # The floorplan database, by default the one beside the placed one, gives the
 # utilization that sized the core.
+import collections
 import os
 import re
 import sys
@@ -21,6 +22,17 @@ SIDES = [
     (r"(clk|aclk|rst_n|aresetn)$", "north"),
     (r"scan_", "south"),
 ]
+# A lane is in one piece when one set of edge-joined 5 um bins, each at least
+# a tenth covered by the lane's cells, holds 95% of the lane's cell area.
+# Cells in thinner bins count against it. Release 1.1's lanes 0 and 1 reach
+# 97.5% and 98.8% with their ragged edges, and its split lane 2 56.4%.
+LANE = re.compile(r"u_filter/g_lane\\?\[(\d+)\\?\]\.u_lane/")
+FLOP = re.compile(r"(SDF|DFF|DHL|DLL)")
+READ_DEPTH = 4
+BIN_UM = 5.0
+BIN_FILL = 0.1
+ONE_PIECE = 0.95
+PART = 0.01
 FLOW = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
 
 failures = []
@@ -241,6 +253,98 @@ def check_scan(block):
         fail(f"scan: {len(flops) - len(seen)} of {len(flops)} scan flops are in no chain")
 
 
+def lane_of(name):
+    match = LANE.match(name)
+    return int(match.group(1)) if match else None
+
+
+def centre(box):
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def read_registers(macro, dbu):
+    """Distance in um from each register that a macro output reaches to that output's pin."""
+    distances = {}
+    for output in macro.getITerms():
+        if not output.isOutputSignal() or output.getNet() is None:
+            continue
+        pin_x, pin_y = centre(output.getBBox())
+        nets = [output.getNet()]
+        for _ in range(READ_DEPTH):
+            following = []
+            for net in nets:
+                for sink in net.getITerms():
+                    inst = sink.getInst()
+                    if not sink.isInputSignal() or inst.getMaster().isBlock():
+                        continue
+                    if FLOP.match(inst.getMaster().getName()):
+                        sink_x, sink_y = centre(sink.getBBox())
+                        distance = (abs(sink_x - pin_x) + abs(sink_y - pin_y)) / dbu
+                        distances[inst.getName()] = max(distance, distances.get(inst.getName(), 0.0))
+                        continue
+                    following += [iterm.getNet() for iterm in inst.getITerms()
+                                  if iterm.isOutputSignal() and iterm.getNet() is not None]
+            nets = following
+    return distances
+
+
+def pieces(cells, dbu):
+    """Cell area of the lane and of each connected set of the bins that its cells fill."""
+    size = BIN_UM * dbu
+    bins = collections.Counter()
+    for inst in cells:
+        box = inst.getBBox()
+        x, y = centre(box)
+        bins[int(x // size), int(y // size)] += box.getDX() * box.getDY() / dbu / dbu
+    filled = {key for key, cell_area in bins.items() if cell_area >= BIN_FILL * BIN_UM * BIN_UM}
+    areas = []
+    seen = set()
+    for start in filled:
+        if start in seen:
+            continue
+        seen.add(start)
+        stack = [start]
+        piece = 0.0
+        while stack:
+            column, row = stack.pop()
+            piece += bins[column, row]
+            for neighbour in ((column + 1, row), (column - 1, row), (column, row + 1), (column, row - 1)):
+                if neighbour in filled and neighbour not in seen:
+                    seen.add(neighbour)
+                    stack.append(neighbour)
+        areas.append(piece)
+    return sum(bins.values()), sorted(areas, reverse=True)
+
+
+def check_lanes(block, dbu):
+    cells = collections.defaultdict(list)
+    macros = collections.defaultdict(list)
+    for inst in block.getInsts():
+        lane = lane_of(inst.getName())
+        if lane is None or not inst.isPlaced():
+            continue
+        (macros if inst.getMaster().isBlock() else cells)[lane].append(inst)
+    if not cells:
+        fail("lanes: no cell lies under a lane")
+    for lane in sorted(cells):
+        distances = {}
+        for macro in macros[lane]:
+            distances.update(read_registers(macro, dbu))
+        if len(macros[lane]) != 2 or not distances:
+            fail(f"lane {lane}: {len(macros[lane])} macros, {len(distances)} read registers found")
+            continue
+        worst = max(distances, key=distances.get)
+        total, areas = pieces(cells[lane], dbu)
+        main = areas[0] / total if areas else 0.0
+        parts = sum(1 for piece in areas if piece >= PART * total)
+        print(f"lane {lane}: {len(distances)} read registers within {distances[worst]:.1f} um of their macro pins "
+              f"(mean {sum(distances.values()) / len(distances):.1f} um, farthest {worst}); {len(cells[lane])} cells, "
+              f"{100 * main:.1f}% of their area in the largest piece, {parts} of {100 * PART:.0f}% or more")
+        if main < ONE_PIECE:
+            fail(f"lane {lane}: {100 * main:.1f}% of the lane's cell area in its largest piece, "
+                 f"{parts} pieces of {100 * PART:.0f}% or more; one piece holds {100 * ONE_PIECE:.0f}% or more")
+
+
 def report_vt(block):
     counts = {"L": 0, "R": 0, "SL": 0}
     total = 0
@@ -266,6 +370,7 @@ def main():
     check_pins(block, dbu)
     check_flow_settings()
     check_scan(block)
+    check_lanes(block, dbu)
     report_vt(block)
     if failures:
         print(f"check_floorplan: {len(failures)} failures")
