@@ -18,7 +18,6 @@ if {$::env(TIMING_DRIVEN)} {
     lappend placement_options -timing_driven -keep_resize_below_overflow 0
 }
 global_placement {*}$placement_options
-source [file dirname [info script]]/spares.tcl
 
 # The bands are removed before any cell is added, so that spare, scan, tie,
 # port, repair, tree and hold cells are placed anywhere and legalization
@@ -30,6 +29,7 @@ foreach region [$block getRegions] {
     }
     odb::dbRegion_destroy $region
 }
+source [file dirname [info script]]/spares.tcl
 
 source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/scan_enable.tcl
