@@ -96,13 +96,15 @@ signoff` from an empty build folder takes about 5 hours.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, the model self-check, the flow through global placement (not timing-driven, for time), the early sign-off run and the floorplan check |
+| `make ci` | the test command: lock, design and testbench checks, the model self-check, the cancel unit check, the flow through global placement (not timing-driven, for time), the early sign-off run, and the floorplan and spare-cell checks |
 | `make place`, `make cts`, `make route` | synthesis, scan, floorplan, power grid and placement; clock trees with repair at SS and FF; global and detailed route with repair |
 | `make eco`, `make final`, `make views` | repair on the extracted routed layout; fill, final database, DEF, netlist and GDS; LEF, Liberty at SS, TT and FF, SPEF, netlist, SDC of each mode |
 | `make signoff` | every stage to GDS, the hand-off views, `signoff run` and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
 | `make check-NAME`, `make check-NAME-fails` | one of the own checks, and its refusal of a broken input |
 | `make power-cts`, `make power-breakdown` | power runs on the clock-tree database, and the routed power by unit, lane stage and cell class |
 | `make runs-pictures`, `make integration-tables` | the pictures of `runs/`, and the tables of the integration notes |
+| `make check-cancel`, `make check-cancel-fails` | the cancel unit alone against the specification's estimate over the lanes' legal sums, and its refusal of the 1.1 unit (which needs that commit in the clone) |
+| `make check-spares`, `make check-spares-fails` | spare cells by kind and the largest distance from a row site to each kind, and the refusal of a layout with an island removed |
 | `make check-model`, `make check-model-fails` | the model self-check as `make ci` runs it, with tests listed in `signoff/pending` as expected failures |
 | `make proof-mutant92`, `make proof-mutant92-fails` | the equivalence proof of control mutant 92 (SymbiYosys, smtbmc with Z3, from the zero start), outside CI |
 | `python3 model/filter_precision.py T B` | the open-loop check of filter operands rounded by `T` and `B` bits against the exact arithmetic, over every case |
