@@ -326,7 +326,7 @@ def check_lanes(block, dbu):
         (macros if inst.getMaster().isBlock() else cells)[lane].append(inst)
     if not cells:
         fail("lanes: no cell lies under a lane")
-    for lane in sorted(cells):
+    for lane in sorted(set(cells) | set(macros)):
         distances = {}
         for macro in macros[lane]:
             distances.update(read_registers(macro, dbu))
@@ -335,7 +335,7 @@ def check_lanes(block, dbu):
             continue
         worst = max(distances, key=distances.get)
         total, areas = pieces(cells[lane], dbu)
-        main = areas[0] / total if areas else 0.0
+        main = areas[0] / total if areas and total else 0.0
         parts = sum(1 for piece in areas if piece >= PART * total)
         print(f"lane {lane}: {len(distances)} read registers within {distances[worst]:.1f} um of their macro pins "
               f"(mean {sum(distances.values()) / len(distances):.1f} um, farthest {worst}); {len(cells[lane])} cells, "
