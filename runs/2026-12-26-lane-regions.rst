@@ -3,8 +3,8 @@ Lane regions
 
 In release 1.0's placement, lane 0's logic lies about 100 um east of its
 history and tap register files, and lane 2 is split into two regions
-(``placement-units.png``). The plan gives each lane a band of the centre
-column with its macros at the band's west end. This attempt held each
+(the placement picture of release 1.1). The plan gives each lane a band
+of the centre column with its macros at the band's west end. This attempt held each
 lane's cells to its band, to shorten the lanes' read buses and the wires
 inside each lane.
 

@@ -1,14 +1,16 @@
 Layout pictures
 ===============
 
-The pictures are those of release 1.1. The placement by unit and the
-congestion map are drawn from the clock-tree and routed databases of the
-clean build of ``ca89b51`` (``2026-12-26-clock-slew-eco``), which the
-release keeps up to its ECO. The drop maps and the final layout
+The placement by unit is that of the release 1.2 lane floorplan, drawn
+from the clock-tree database of ``0bb28cf`` (``2026-12-27-lane-floorplan``),
+which has not been routed. The other pictures are those of release 1.1. Its
+congestion map is drawn from the routed database of the clean build of
+``ca89b51`` (``2026-12-26-clock-slew-eco``), which the release keeps up to
+its ECO. The drop maps and the final layout
 (``final.png``, shown in the README) are drawn from the final database of
 the candidate's build (``2026-12-27-clock-gate-median``). The release run
 of ``a5cd8e3`` (``2026-12-27-release-run-1.1``) repeated that build: its
-clock-tree database equals the one drawn here byte for byte, and its final
+clock-tree database equals that of ``ca89b51`` byte for byte, and its final
 DEF the candidate's.
 ``make runs-pictures`` draws them again from the build in ``build/pimc``
 and copies them here. The drop maps need the maps that ``make check-ir-drop``
@@ -20,15 +22,16 @@ Placement after the clock trees (``cts.odb``, ``scripts/layout_image.py
 --units``), every logic cell coloured by its unit, with the clock buffers
 (black), the clock gates (red) and a line from each clock net's driver to
 every buffer and gate that it drives. The nets from the last buffers and
-gates to the flip-flops are not drawn. The tree has 204 buffers, against
-2,029 in release 1.0, since each gate now drives its flip-flops itself. A
-cell takes the unit of its instance name (108,400 cells). The 2,050 cells
-without a unit in their name (repair,
-hold, tie and port buffers, and the ``scan_en`` tree) take the unit of most
-of the cells on their signal nets, repeated until no cell changes. The four
-tie cells that hold the AXI4-Lite response codes low stay grey, and tap
-cells are not drawn. Macros are tinted by their unit. Each memory clock pin
-has its own gate clone beside it.
+gates to the flip-flops are not drawn. Each lane lies in its own band east
+of its history (H) and tap (T) register files, with the normalizer and the
+cancel unit in the column east of the bands. The tree has 198 buffers and
+548 gates and clones. A cell takes the unit of its instance name (113,840
+cells). The 1,916 cells without a unit in their name (repair, hold, tie
+and port buffers, and the ``scan_en`` tree) take the unit of most of the
+cells on their signal nets, repeated until no cell changes. The four tie
+cells that hold the AXI4-Lite response codes low stay grey, and tap cells
+are not drawn. Macros are tinted by their unit. Each memory clock pin has
+its own gate clone beside it.
 
 .. image:: route-congestion.png
 

@@ -70,6 +70,9 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-27  4d4dd5a     cts        +8.3       0            +8.4   --        --     18,094       2026-12-27-spare-cells
 12-27  346fa4d     final      --         --           --     --        --     17,507       2026-12-27-spare-cells
 12-27  0df5ad8     cts        +27.9      0            +8.6   --        --     17,503       2026-12-27-tree-gate-sizing
+12-27  fa20b00     placement  +16.4      0            --     0 (GR)    --     17,661       2026-12-27-lane-floorplan
+12-27  fa20b00     cts        +27.3      0            +7.6   --        --     18,028       2026-12-27-lane-floorplan
+12-27  324c902     placement  -36.3      -211.4       --     0 (GR)    --     17,664       2026-12-27-lane-floorplan
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -119,3 +122,7 @@ the router.
 The row of ``0df5ad8`` is the
 same tree with gates split in place of the largest sizes, a patch outside
 the repository, not taken.
+The rows of ``fa20b00`` are the
+release 1.2 lane floorplan, placed and built to the clock tree from release
+1.1's synthesized netlist. The placement row of ``324c902`` is a trial on
+that commit, with the lane register files moved 8.4 um east, not taken.
