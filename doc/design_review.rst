@@ -152,8 +152,8 @@ Filter arithmetic of release 1.2
 The change rounds the lane filter's operands to the precision that the
 estimate needs, to lower frozen power. Its budget stopped it before any
 RTL change (``runs/2026-12-27-filter-arithmetic-budget.rst``), so no fix
-below is built. Each row gives what the change must do if it is taken up
-again.
+below is built except that of R22, which the release 1.2 floorplan takes
+up. Each other row gives what the change must do if it is taken up again.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +187,8 @@ again.
    * - R22
      - medium
      - Lane regions that reach the core edges fail detailed placement on the port buffers.
-     - Any region stops short of the core edges and the pin buffers, and later buffers join their lane's group.
-     - not built; the floorplan is release 1.1's
+     - Each lane's band holds its cells during global placement only. The bands stop short of the core edges and of the east column, and are removed before the first spare, scan, tie, port, repair, tree or hold cell is added, so no later cell needs a group.
+     - ``make check-floorplan`` (lane pieces and read-register distances), ``make check-floorplan-fails`` on a split lane, ``runs/2026-12-27-lane-floorplan.rst``
 
 Respin of release 1.2
 ---------------------

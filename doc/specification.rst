@@ -461,7 +461,8 @@ core                  215.190 x 152.280 um, 2.16 um inside the die
 utilization           54.0% at the floorplan (17,693 um2 of cells with scan, and macros)
 alignment RAMs        west edge, one at each end, pins facing the core
 detector RAMs         south edge, east of the alignment RAMs
-lane register files   one column east of the detector, taps under history for each lane
+lane register files   one column east of the detector, taps under history, pins east
+lane bands            one a lane east of its register files, clear of the core edges
 stream inputs         west edge, between the alignment RAMs
 cleaned uplink        east edge
 AXI4-Lite, clocks     north edge, clocks and resets at the centre
@@ -469,6 +470,22 @@ scan                  south edge, east of the macros
 signal layers         M2 to M7 (clocks M4 to M7)
 supply                M1, M2 rails, M5 to M7 straps every 2.7 um, M8 and M9 under the bumps
 ====================  ==================================================================
+
+Each lane is placed in its own band, with its history and tap register
+files at the band's west end. A band's area is the lane's share of the
+cell area applied to the free core area, so the lanes and the other units
+are placed at one density, and the column east of the bands holds the
+normalizer and the cancel unit. The bands hold the lane cells during global
+placement only. They are removed before any spare, scan, tie, port,
+repair, tree or hold cell is added, and legalization keeps every lane where
+global placement put it.
+
+The placement check (``make check-floorplan``) reports for each lane the
+distance from every register that captures a history or tap output to that
+output's pin, and whether the lane is in one piece. The lane's cell area is
+counted in 5 um bins, and a bin belongs to the lane when its cells cover a
+tenth of it. The lane is in one piece when one set of edge-joined bins holds
+at least 95% of its cell area, and the check fails otherwise.
 
 Both clock trees start at a BUFx24 beside their port. Before the tree is
 built, a synthesized clock gate below a unit's root gate is moved onto the

@@ -13,7 +13,7 @@ core, macros and pins.
 Change
 ------
 
-``flow/floorplan.tcl`` (``0bb28cf``) gives each lane a band east of its
+``flow/floorplan.tcl`` (``fa20b00``) gives each lane a band east of its
 register files, as an odb region with a group of the lane's cells. A band
 has the lane's share of the cell area applied to the free core area, which
 gives 70.1 to 173.9 um in x and 45.4 um of height for each lane, and stops
@@ -25,7 +25,7 @@ global placement run with ``-keep_resize_below_overflow 0``. They weight
 nets only, because this placer puts every cell that repair adds during
 placement outside all regions, however far from the lane that it serves.
 
-The placement check (``scripts/check_floorplan.py``, ``1a4cba8``) counts
+The placement check (``scripts/check_floorplan.py``, ``62f7597``) counts
 each lane's cell area in 5 um bins, takes the bins that the lane covers to
 a tenth as the lane's, and fails when no edge-joined set of them holds 95%
 of the lane's cell area. It also reports, for each lane, the distance from
@@ -41,7 +41,7 @@ Runs
 
 Both runs started from release 1.1's synthesized netlist and views, at the
 flow's 8 threads with timing-driven placement, beside other users' jobs.
-Run A is the flow of ``0bb28cf``, through the clock tree. Run B is a trial
+Run A is the flow of ``fa20b00``, through the clock tree. Run B is a trial
 on top of it, not taken: the lane register files moved from x = 64.1 to
 72.5 um, so that the west column gives the basis generator, the detector
 and the stream inputs their share of the free area, with the bands moved

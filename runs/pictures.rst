@@ -2,7 +2,7 @@ Layout pictures
 ===============
 
 The placement by unit is that of the release 1.2 lane floorplan, drawn
-from the clock-tree database of ``0bb28cf`` (``2026-12-27-lane-floorplan``),
+from the clock-tree database of ``fa20b00`` (``2026-12-27-lane-floorplan``),
 which has not been routed. The other pictures are those of release 1.1. Its
 congestion map is drawn from the routed database of the clean build of
 ``ca89b51`` (``2026-12-26-clock-slew-eco``), which the release keeps up to
