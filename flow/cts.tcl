@@ -593,6 +593,65 @@ foreach name [dict keys $macro_gates] {
     puts [format "cts: %s clocked from %s, %.1f um away" $name [$nearest getName] [expr {$nearest_distance / 1000.0}]]
 }
 
+# registers left on a trunk
+# The tree builder can leave a register on a net that also drives buffers of
+# the level below. One such register sat 97 um from its BUFx24 and read
+# 109.6 ps of clock-pin slew at SS. Each is moved to the leaf net of the same
+# clock whose buffer is nearest to it.
+foreach root_net $root_nets {
+    set leaves {}
+    set trunk_registers {}
+    set pending [list [$block findNet $root_net]]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        set buffers 0
+        set registers {}
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                incr buffers
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match SDF* $master]} {
+                lappend registers $iterm
+            }
+        }
+        set driver [$current getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        if {$buffers == 0} {
+            lappend leaves [list $current [$driver getInst]]
+        } else {
+            lappend trunk_registers {*}$registers
+        }
+    }
+    foreach iterm $trunk_registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest ""
+        foreach leaf $leaves {
+            lassign $leaf net buffer
+            lassign [$buffer getLocation] buffer_x buffer_y
+            set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $net
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            error "cts: no leaf net on $root_net for [[$iterm getInst] getName]"
+        }
+        set trunk [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect $nearest
+        puts [format "cts: %s moved from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+            $trunk [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+    }
+}
+
 # macros onto the register tree
 # A macro clock pin below a gate joins that gate's clone beside the macro.
 # Any other goes on a buffer of its own beside the macro, driven from the
