@@ -24,14 +24,14 @@ Placement after the clock trees (``cts.odb``, ``scripts/layout_image.py
 every buffer and gate that it drives. The nets from the last buffers and
 gates to the flip-flops are not drawn. Each lane lies in its own band east
 of its history (H) and tap (T) register files, with the normalizer and the
-cancel unit in the column east of the bands. The tree has 198 buffers and
-548 gates and clones. A cell takes the unit of its instance name (113,840
-cells). The 1,916 cells without a unit in their name (repair, hold, tie
-and port buffers, and the ``scan_en`` tree) take the unit of most of the
-cells on their signal nets, repeated until no cell changes. The four tie
-cells that hold the AXI4-Lite response codes low stay grey, and tap cells
-are not drawn. Macros are tinted by their unit. Each memory clock pin has
-its own gate clone beside it.
+cancel unit in the column east of the bands. The picture is of the release
+1.2 flow run at ``1b69d1c`` (``runs/2026-12-27-respin-flow.rst``). The tree
+has 136 buffers and 655 gates and clones. A cell takes the unit of its
+instance name (114,324 cells). The 3,008 cells without a unit in their name
+(repair, hold, tie and port buffers, the ``scan_en`` tree and the spare
+cells) take the unit of most of the cells on their signal nets, repeated
+until no cell changes, and the 76 left without one are drawn grey. Tap cells are not drawn. Macros are tinted by their unit. Each
+memory clock pin has its own gate clone beside it.
 
 .. image:: route-congestion.png
 

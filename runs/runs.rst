@@ -73,6 +73,10 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-27  fa20b00     placement  +16.4      0            --     0 (GR)    --     17,661       2026-12-27-lane-floorplan
 12-27  fa20b00     cts        +27.3      0            +7.6   --        --     18,028       2026-12-27-lane-floorplan
 12-27  324c902     placement  -36.3      -211.4       --     0 (GR)    --     17,664       2026-12-27-lane-floorplan
+12-27  635e859     placement  +23.9      0            --     0 (GR)    --     17,813       2026-12-27-respin-flow
+12-27  635e859     cts        +28.1      0            +8.2   --        --     18,224       2026-12-27-respin-flow
+12-27  1b69d1c     cts        +28.1      0            +8.2   --        --     18,224       2026-12-27-respin-flow
+12-27  1b69d1c     route      -16.3      -59.1        +6.8   0         0      18,237       2026-12-27-respin-flow
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -126,3 +130,7 @@ The rows of ``fa20b00`` are the
 release 1.2 lane floorplan, placed and built to the clock tree from release
 1.1's synthesized netlist. The placement row of ``324c902`` is a trial on
 that commit, with the lane register files moved 8.4 um east, not taken.
+The rows of ``635e859`` and ``1b69d1c`` are the first run of the release
+1.2 flow on the 1.2 RTL, in the working build at the flow's 8 threads:
+placement and the first tree at ``635e859``, the tree with the trunk
+register moved and its route at ``1b69d1c``.

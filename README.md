@@ -85,7 +85,25 @@ lists every run.
   `signoff run --only lock,design,bench,mutants,coverage` passed: the bench
   16 of 16 runs, with the two new lane-sum wrap cases in the corner run,
   and mutants and coverage as before (one survivor, control mutant 92).
-  The layout, and so every figure in the table above, is still that of 1.1.
+  `make check-cancel` checks the cancel unit alone against the
+  specification's estimate (`runs/2026-12-27-lane-sum-wrap.rst`).
+- The 1.2 flow is in the repository: each lane in a band beside its
+  register files during global placement, spare-cell islands before scan
+  stitching, decap fill, clock gates sized for their load on the built
+  tree, and registers taken off the tree's trunk nets. Its first run, in a
+  working build, is recorded in `runs/2026-12-27-respin-flow.rst`. Open
+  before the release run, from that record:
+  - `clk` skew at SS at the tree is 81.7 ps against 80 ps. The earliest
+    sink is a spare flop that has a clock gate clone of its own.
+  - Frozen power at the tree is 75.7% against 1.1's 75.1%, which the
+    release must keep. The register file's gate saves 0.93 mW in every
+    state, and the MAC with its two extra bits, in the longer bands, takes
+    1.12 mW more.
+  - On two placements other than the flow's, the tree stage gave a
+    netlist that the sign-off equivalence check refuses. The cause is not
+    traced.
+- The layout, and so every figure in the table above, is still that of
+  1.1.
 
 ## Building and signing off
 
