@@ -231,5 +231,5 @@ spare cells and decap fill.
      - high
      - Spare scan flops with tied inputs added after stitching sit on no chain and take no ``scan_en``, so the floorplan and scan shift checks fail; added before stitching with no clock, they stop the stitcher.
      - The islands are made after global placement and before stitching. Each spare flop takes its clock from a gated branch of the unit around it and its scan enable from the ``scan_en`` net, with only its data input tied, so it is stitched and reordered like any other flop.
-     - not yet run: the scan shift and floorplan checks on the respin's layout
+     - ``make check-floorplan`` with every spare flop on its chain, on the placed layout of the first 1.2 flow run (``runs/2026-12-27-respin-flow.rst``); the scan shift simulation on a tree netlist of a trial placement (``runs/2026-12-27-spare-cells.rst``); not yet run on a final layout
 
