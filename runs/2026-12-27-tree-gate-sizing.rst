@@ -39,7 +39,7 @@ Sizes are taken from ``ICGx2``, ``ICGx3``, ``ICGx4``, ``ICGx5``,
 ``ICGx6p67DC`` and ``ICGx8DC``, the ECO's list. ``ICGx2p67DC`` and
 ``ICGx4DC`` drive no better than ``ICGx3`` and ``ICGx4`` with a clock pin
 of 5.9 fF against 2.2 fF at SS. ``ICGx1`` and ``ICGx5p33DC`` have no SLVT
-model in the testbench's gate models, which are locked.
+model in the gate models of the power runs (``tb/models/icg_models.v``).
 
 The first run of the change stopped after the tree builder::
 
