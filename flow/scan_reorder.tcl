@@ -31,6 +31,10 @@ proc scan_successor {net chain} {
 }
 
 # the pin on a flop's output net that leads on to scan_out
+# A repair buffer on the way can also drive logic. Moving its input would
+# take that logic to the new last flop, as it did on one trial layout
+# (runs/2026-12-27-respin-flow.rst), so the pin returned is the first one
+# whose side of the path serves scan_out alone.
 proc scan_exit {net chain} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq "scan_out\[$chain\]"} {
@@ -41,9 +45,20 @@ proc scan_exit {net chain} {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
             set next [[$inst findITerm Y] getNet]
-            if {[scan_exit $next $chain] ne ""} {
+            set below [scan_exit $next $chain]
+            if {$below eq ""} {
+                continue
+            }
+            set loads [llength [$next getBTerms]]
+            foreach load [$next getITerms] {
+                if {[$load isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 1} {
                 return $iterm
             }
+            return $below
         }
     }
     return ""
