@@ -114,17 +114,24 @@ database passed::
 and that tree's netlist fails the workload run at gate level from
 cleaned sample 27 (``expected 0e550432, seen 0e4e0432``). The record of
 the spare cells found the same kind of fault on the trees of the CI
-placement, on 22 detector registers. So the tree stage can change the
-logic on some placements. Which of its steps does it (the gate merging,
-the clones, the electrical, setup or hold repair) was not traced. The
-sign-off command's ``equiv`` judges the final netlist, so a layout with
-the fault cannot pass sign-off, but a flow run can reach it.
+placement, on 22 detector registers.
 
-Gate sizing on the tree::
-
-    cts: gate sizing round 1: 93 up, 58 down, 0 over 53.0 ps at the largest size
-    cts: gate sizing round 2: 0 up, 0 down, 0 over 53.0 ps at the largest size
-    tree repaired: 0 of 637 register clock gates more than 2 um from the median of their registers, the farthest 1.9 um
+The input pin A of ``u_filter/u_nlms/_11218_``, which makes
+``v_imag_5[20]``, is driven through the repair buffer ``wire11135``. On
+the placed database that buffer takes ``v_imag_4[20]``, and on the tree
+database ``v_imag_4[17]``. ``v_imag_4[20]`` was the last flop of scan
+chain 13, and its output reached ``scan_out[13]`` through ``wire11135``,
+``wire11134`` and the port buffer. When the chains were reordered by clock
+net, the chain's exit, the first buffer input on the path to
+``scan_out``, was moved to the new last flop, and with it the logic that
+``wire11135`` also drives. ``3058bf5`` moves the exit at the first buffer
+whose side of the path serves ``scan_out`` alone (``wire11134`` here). The
+same tree, rebuilt with it on 4 threads in the trial's build folder,
+passes ``equiv`` (6 of 6 items), with ``wire11135`` still on
+``v_imag_4[20]``. The fault was in release 1.1's flow too, and its layout
+did not meet it. The tree of this run, made before the fix, passes
+``equiv``, so its chain exits were dedicated buffers. The CI placement's
+fault of the spare-cell record was not run again with the fix.
 
 Power at the tree
 -----------------
