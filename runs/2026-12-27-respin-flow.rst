@@ -130,8 +130,10 @@ same tree, rebuilt with it on 4 threads in the trial's build folder,
 passes ``equiv`` (6 of 6 items), with ``wire11135`` still on
 ``v_imag_4[20]``. The fault was in release 1.1's flow too, and its layout
 did not meet it. The tree of this run, made before the fix, passes
-``equiv``, so its chain exits were dedicated buffers. The CI placement's
-fault of the spare-cell record was not run again with the fix.
+``equiv``, so its chain exits were dedicated buffers. The CI placement of
+the spare-cell record, whose tree failed on 22 detector registers (checked
+again here), gives a tree that passes ``equiv`` with the fix, rebuilt on
+4 threads in that record's build folder.
 
 Power at the tree
 -----------------

@@ -78,6 +78,7 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-27  1b69d1c     cts        +28.1      0            +8.2   --        --     18,224       2026-12-27-respin-flow
 12-27  1b69d1c     route      -16.3      -59.1        +6.8   0         0      18,237       2026-12-27-respin-flow
 12-27  3058bf5     cts        +27.3      0            +7.6   --        --     18,028       2026-12-27-respin-flow
+12-27  3058bf5     cts        +8.3       0            +8.4   --        --     18,094       2026-12-27-respin-flow
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -134,7 +135,7 @@ that commit, with the lane register files moved 8.4 um east, not taken.
 The rows of ``635e859`` and ``1b69d1c`` are the first run of the release
 1.2 flow on the 1.2 RTL, in the working build at the flow's 8 threads:
 placement and the first tree at ``635e859``, the tree with the trunk
-register moved and its route at ``1b69d1c``. The row of
-``3058bf5`` is the tree of the lane floorplan trial (1.1's netlist) built
-again with the scan reorder fixed, on 4 threads, in that trial's build
-folder.
+register moved and its route at ``1b69d1c``. The rows of
+``3058bf5`` are the tree of the lane floorplan trial (1.1's netlist) and
+that of the spare-cell record's CI placement, each built again with the
+scan reorder fixed, on 4 threads, in their own build folders.

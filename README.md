@@ -100,9 +100,9 @@ lists every run.
     state, and the MAC with its two extra bits, in the longer bands, takes
     1.12 mW more.
   - On two placements other than the flow's, the tree stage gave a
-    netlist that the sign-off equivalence check refuses. On one of them
-    the cause was the scan reorder, which moved a repair buffer that also
-    drove logic. It is fixed at `3058bf5`, and the rebuilt tree passes.
+    netlist that the sign-off equivalence check refuses. The cause was
+    the scan reorder, which moved a repair buffer that also drove logic.
+    It is fixed at `3058bf5`, and both trees, rebuilt, pass.
 - The layout, and so every figure in the table above, is still that of
   1.1.
 
