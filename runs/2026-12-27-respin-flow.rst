@@ -198,13 +198,38 @@ detailed-route violations  0                    0
 cell area after route      17,496 um2           18,237 um2
 =========================  ===================  ===================
 
-The ECO stage started on the routed database when this record was
-written.
+The ECO stage then repaired on extracted parasitics, with only the nets
+of changed cells routed again::
+
+    eco pass 1 start: setup violations 17, hold violations 2, slew violations 3, capacitance violations 0, clock gates over the slew bound 1
+    eco pass 1: 1 clock gates resized, 0 moved more than 2 um, the farthest by 0.0 um
+    eco pass 2 start: setup violations 2, hold violations 0, slew violations 0, capacitance violations 0, clock gates over the slew bound 0
+    eco pass 2: 0 clock gates resized, 0 moved more than 2 um, the farthest by 0.0 um
+    eco pass 3 start: setup violations 0, hold violations 0, slew violations 0, capacitance violations 0, clock gates over the slew bound 1
+    eco pass 3: 0 clock gates resized, 0 moved more than 2 um, the farthest by 0.6 um
+
+=========================================  ===================  ===================
+extracted, at the start of each pass       setup / hold (ps)    TNS (ps)
+=========================================  ===================  ===================
+pass 1 (the route)                         -25.0 / -3.6         -185.8
+pass 2                                     -6.0 / +6.9          -8.8
+pass 3                                     +1.5 / +6.9          0
+=========================================  ===================  ===================
+
+Each pass's incremental detailed route ended with no violation. The ECO
+resized one clock gate in all (1.1's: 37) and moved none more than 2 um
+(1.1's: 22), so the sizing at the tree leaves it almost nothing to do.
+The one gate, ``u_dtd/_16282_``, went from ICGx6p67DC to ICGx8DC for 77.4
+ps at its registers at SS, and in pass 3 was centred again on its
+registers' median (0.6 um) at 66.5 ps, still over the ECO's 62 ps bound
+at the largest size. Its registers' slew at TT, which the sign-off limit
+of 60 ps judges, was not read.
 
 Not run
 -------
 
-- The ECO, final stage, hand-off views, the sign-off command and the own
-  checks on this layout, and the power runs on the routed netlist.
+- The final stage, hand-off views, the sign-off command and the own
+  checks on this layout, and the power runs on the routed netlist. The
+  ECO stage was still in its last check when this record was written.
 - A clean build: the stages ran in a working copy, and the tree stage ran
   four times, with the database of the second kept for the route.
