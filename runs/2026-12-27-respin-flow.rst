@@ -207,6 +207,8 @@ of changed cells routed again::
     eco pass 2: 0 clock gates resized, 0 moved more than 2 um, the farthest by 0.0 um
     eco pass 3 start: setup violations 0, hold violations 0, slew violations 0, capacitance violations 0, clock gates over the slew bound 1
     eco pass 3: 0 clock gates resized, 0 moved more than 2 um, the farthest by 0.6 um
+    eco pass 4 start: setup violations 0, hold violations 0, slew violations 0, capacitance violations 0, clock gates over the slew bound 0
+    eco end: 3 passes
 
 =========================================  ===================  ===================
 extracted, at the start of each pass       setup / hold (ps)    TNS (ps)
@@ -214,6 +216,7 @@ extracted, at the start of each pass       setup / hold (ps)    TNS (ps)
 pass 1 (the route)                         -25.0 / -3.6         -185.8
 pass 2                                     -6.0 / +6.9          -8.8
 pass 3                                     +1.5 / +6.9          0
+after pass 3                               +13.9 / +7.0         0
 =========================================  ===================  ===================
 
 Each pass's incremental detailed route ended with no violation. The ECO
@@ -225,11 +228,19 @@ registers' median (0.6 um) at 66.5 ps, still over the ECO's 62 ps bound
 at the largest size. Its registers' slew at TT, which the sign-off limit
 of 60 ps judges, was not read.
 
+Fill
+----
+
+The final stage filled the rows after the ECO::
+
+    fill: 73929 decap cells of 12154.6 um2, 69885 fillers
+
+and wrote the database, DEF, netlist and GDS.
+
 Not run
 -------
 
-- The final stage, hand-off views, the sign-off command and the own
-  checks on this layout, and the power runs on the routed netlist. The
-  ECO stage was still in its last check when this record was written.
+- The hand-off views, the sign-off command and most own checks on this
+  layout, and the power runs and the drop on the routed netlist.
 - A clean build: the stages ran in a working copy, and the tree stage ran
   four times, with the database of the second kept for the route.
