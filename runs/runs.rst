@@ -79,7 +79,7 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-27  1b69d1c     route      -16.3      -59.1        +6.8   0         0      18,237       2026-12-27-respin-flow
 12-27  3058bf5     cts        +27.3      0            +7.6   --        --     18,028       2026-12-27-respin-flow
 12-27  3058bf5     cts        +8.3       0            +8.4   --        --     18,094       2026-12-27-respin-flow
-12-27  1b69d1c     eco        +13.9      0            +7.0   --        0      18,237       2026-12-27-respin-flow
+12-27  1b69d1c     eco        +13.9      0            +7.0   --        0      18,246       2026-12-27-respin-flow
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
