@@ -92,9 +92,9 @@ lists every run.
   stitching, decap fill, clock gates sized for their load on the built
   tree, and registers taken off the tree's trunk nets. Its first run, in a
   working build, is recorded in `runs/2026-12-27-respin-flow.rst`: lanes
-  in one piece, a clean detailed route, and an ECO that reached +1.5 ps of
-  setup and +6.9 ps of hold on extracted parasitics while resizing one
-  clock gate (1.1's ECO: 37). Open before the release run, from that
+  in one piece, a clean detailed route, and an ECO that ended at +13.9 ps
+  of setup and +7.0 ps of hold on extracted parasitics after resizing one
+  clock gate (1.1's ECO: 37), then fill with 73,929 decap cells. Open before the release run, from that
   record:
   - `clk` skew at SS at the tree is 81.7 ps against 80 ps. The earliest
     sink is a spare flop that has a clock gate clone of its own.
