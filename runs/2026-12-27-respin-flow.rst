@@ -237,6 +237,35 @@ The final stage filled the rows after the ECO::
 
 and wrote the database, DEF, netlist and GDS.
 
+Checks on the final layout
+--------------------------
+
+The sign-off command's ``slack`` and ``equiv`` checks ran on the final
+database (``signoff run --only slack,clocks,equiv``)::
+
+    PASS  equiv        6 of 6 items passed, 80 s
+    PASS  slack        36 of 36 items passed, 395 s
+
+``scripts/clock_tree.tcl`` on the final database, outside make, read:
+
+============================  ==================  ========================  ======================
+figure                        1.1                 this run                  target
+============================  ==================  ========================  ======================
+clk skew, SS / TT / FF        61.8 ps at SS       92.8 / 73.0 / 63.2 ps     at most 80 ps
+clk earliest sink at SS       --                  spare_8_10_flop_0         --
+clk / aclk insertion, SS      291.8 / 282.5 ps    301.6 / 283.9 ps          at most 350 / 420 ps
+aclk skew, SS                 37.4 ps             30.0 ps                   at most 80 ps
+worst clock-tree slew, TT     50.6 ps             66.7 ps                   at most 60 ps
+============================  ==================  ========================  ======================
+
+The worst slew at TT is at ``clkbuf_leaf_23_clk_regs/A``.
+
+So the layout misses the skew target, by the spare flops' own clones as
+at the tree, and the clock slew limit at the input of one leaf buffer of
+the registers that no gate clocks, which was not looked into. The rest of
+that check, the ``clocks`` check of the sign-off command and every other
+check were not read before this record was written.
+
 Not run
 -------
 
