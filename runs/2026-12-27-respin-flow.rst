@@ -240,11 +240,13 @@ and wrote the database, DEF, netlist and GDS.
 Checks on the final layout
 --------------------------
 
-The sign-off command's ``slack`` and ``equiv`` checks ran on the final
+The sign-off command's ``slack``, ``clocks`` and ``equiv`` checks ran on the final
 database (``signoff run --only slack,clocks,equiv``)::
 
     PASS  equiv        6 of 6 items passed, 80 s
     PASS  slack        36 of 36 items passed, 395 s
+    PASS  clocks       16 of 16 items passed, 716 s
+    figures: period_ns=0.94118 setup_slack_ns=0.013853 hold_slack_ns=0.004137
 
 ``scripts/clock_tree.tcl`` on the final database, outside make, read:
 
@@ -255,16 +257,17 @@ clk skew, SS / TT / FF        61.8 ps at SS       92.8 / 73.0 / 63.2 ps     at m
 clk earliest sink at SS       --                  spare_8_10_flop_0         --
 clk / aclk insertion, SS      291.8 / 282.5 ps    301.6 / 283.9 ps          at most 350 / 420 ps
 aclk skew, SS                 37.4 ps             30.0 ps                   at most 80 ps
-worst clock-tree slew, TT     50.6 ps             66.7 ps                   at most 60 ps
+worst clock-tree slew, TT     50.6 ps             66.7 ps                   reported only
 ============================  ==================  ========================  ======================
 
 The worst slew at TT is at ``clkbuf_leaf_23_clk_regs/A``.
 
-So the layout misses the skew target, by the spare flops' own clones as
-at the tree, and the clock slew limit at the input of one leaf buffer of
-the registers that no gate clocks, which was not looked into. The rest of
-that check, the ``clocks`` check of the sign-off command and every other
-check were not read before this record was written.
+The check fails on the skew alone (``FAIL clock_tree: clk skew 92.8 ps
+at ss over 80 ps``), by the spare flops' own clones as at the tree. It
+reports the slew over every tree pin without judging it; the sign-off
+command's ``clocks`` check, which judges the clock pins against its
+limits, passed. The other own checks and sign-off checks were not run on
+this layout.
 
 Not run
 -------
