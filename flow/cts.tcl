@@ -593,11 +593,14 @@ foreach name [dict keys $macro_gates] {
     puts [format "cts: %s clocked from %s, %.1f um away" $name [$nearest getName] [expr {$nearest_distance / 1000.0}]]
 }
 
-# registers left on a trunk
+# registers and gates left on a trunk
 # The tree builder can leave a register on a net that also drives buffers of
 # the level below. One such register sat 97 um from its BUFx24 and read
-# 109.6 ps of clock-pin slew at SS. Each is moved to the leaf net of the same
-# clock whose buffer is nearest to it.
+# 109.6 ps of clock-pin slew at SS. It does the same with clock gates: a
+# clone for one spare flop, on a net one level above the leaves, clocked its
+# flop at 212.2 ps at SS, 12 ps before the earliest register, and set the
+# skew of clk (81.7 ps; runs/2026-12-27-respin-flow.rst). Each is moved to
+# the leaf net of the same clock whose buffer is nearest to it.
 foreach root_net $root_nets {
     set leaves {}
     set trunk_registers {}
@@ -615,7 +618,7 @@ foreach root_net $root_nets {
             if {[string match BUF* $master]} {
                 incr buffers
                 lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[string match SDF* $master]} {
+            } elseif {[string match SDF* $master] || [string match ICG* $master]} {
                 lappend registers $iterm
             }
         }

@@ -96,11 +96,13 @@ lists every run.
   of setup and +7.0 ps of hold on extracted parasitics after resizing one
   clock gate (1.1's ECO: 37), then fill with 73,929 decap cells. Open before the release run, from that
   record:
-  - `clk` skew at SS is 81.7 ps at the tree and 92.8 ps on the final
-    layout, against 80 ps. The earliest sink is a spare flop that has a
-    clock gate clone of its own. The sign-off command's `slack` (36 of
-    36 items, +13.9 ps setup, +4.1 ps hold), `clocks` and `equiv` checks
-    pass on that layout.
+  - `clk` skew at SS was 81.7 ps at the tree and 92.8 ps on the final
+    layout, against 80 ps. The earliest sink was a spare flop whose clock
+    gate clone the tree builder had left on a trunk net. The tree stage now
+    moves gates off trunk nets as it does registers; on the same placement
+    the tree then read 59.4 ps (`runs/2026-12-27-trunk-gates.rst`). The
+    route, ECO and final layout with this change come with the next full
+    build.
   - Frozen power at the tree is 75.7% against 1.1's 75.1%, which the
     release must keep. The register file's gate saves 0.93 mW in every
     state, and the MAC with its two extra bits, in the longer bands, takes
