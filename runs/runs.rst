@@ -80,6 +80,11 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-27  3058bf5     cts        +27.3      0            +7.6   --        --     18,028       2026-12-27-respin-flow
 12-27  3058bf5     cts        +8.3       0            +8.4   --        --     18,094       2026-12-27-respin-flow
 12-27  1b69d1c     eco        +13.9      0            +7.0   --        0      18,246       2026-12-27-respin-flow
+12-27  5481b66     cts        +28.1      0            +8.2   --        --     18,224       2026-12-27-trunk-gates
+12-27  5481b66     placement  -57.3      -120.8       --     0 (GR)    --     17,671       2026-12-27-synthesis-buffers
+12-27  5481b66     cts        -53.2      -118.9       +7.4   --        --     18,108       2026-12-27-synthesis-buffers
+12-27  5481b66     placement  -10.3      -10.3        --     0 (GR)    --     17,679       2026-12-27-synthesis-buffers
+12-27  5481b66     cts        -5.7       -5.7         +2.8   --        --     18,097       2026-12-27-synthesis-buffers
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -140,3 +145,8 @@ register moved and its route at ``1b69d1c``. The rows of
 ``3058bf5`` are the tree of the lane floorplan trial (1.1's netlist) and
 that of the spare-cell record's CI placement, each built again with the
 scan reorder fixed, on 4 threads, in their own build folders.
+The first row of ``5481b66`` is the tree with gates moved off trunk nets,
+on the placement of ``635e859``, which the 1.2 candidate build repeats.
+The next four are the trials that remove the mapping script's buffers
+before placement (all of them, then all but those below the input ports),
+in copies of the repository with ``flow/place.tcl`` patched, not taken.
