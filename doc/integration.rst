@@ -6,11 +6,15 @@ eight copies, one per receive path of the 8T8R unit. Each copy is a
 rectangle of 219.510 x 156.600 um with signal pins on three edges and its
 supply fed from the chip's bump array on M9.
 
-The figures below come from the layout of release 1.0, built by ``make
-signoff`` in a clean checkout of commit ``99172e7`` and signed off there
-(``runs/2026-12-26-signoff-clean.rst``). Tables that a script makes stand in
-``doc/tables/``, each with a line that names its script, its input and the
-layout's commit, and are renewed on a new layout by::
+The tables come from the layout that their first line names, at present
+the release 1.2 candidate at ``5481b66``
+(``runs/2026-12-28-respin-candidate.rst``), which has not had its release
+run. Figures in the text that no table holds come from the layout of
+release 1.0, built by ``make signoff`` in a clean checkout of commit
+``99172e7`` (``runs/2026-12-26-signoff-clean.rst``), unless they name
+another run. Tables that a script makes stand in ``doc/tables/``, each with
+a line that names its script, its input and the layout's commit, and are
+renewed on a new layout by::
 
     make signoff
     make integration-tables LAYOUT_RUN=runs/NAME.rst

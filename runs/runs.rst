@@ -85,6 +85,11 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-27  5481b66     cts        -53.2      -118.9       +7.4   --        --     18,108       2026-12-27-synthesis-buffers
 12-27  5481b66     placement  -10.3      -10.3        --     0 (GR)    --     17,679       2026-12-27-synthesis-buffers
 12-27  5481b66     cts        -5.7       -5.7         +2.8   --        --     18,097       2026-12-27-synthesis-buffers
+12-28  5481b66     route      -14.0      -50.8        +7.7   0         0      18,239       2026-12-28-respin-candidate
+12-28  5481b66     eco        +11.6      0            +8.1   --        0      18,248       2026-12-28-respin-candidate
+12-28  5481b66     sign-off   +11.6      0            +3.8   0         0      18,248       2026-12-28-respin-candidate
+12-28  5481b66     placement  0.0        0            --     0 (GR)    --     17,815       2026-12-28-band-density
+12-28  5481b66     cts        +26.0      0            +7.6   --        --     18,224       2026-12-28-band-density
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -150,3 +155,6 @@ on the placement of ``635e859``, which the 1.2 candidate build repeats.
 The next four are the trials that remove the mapping script's buffers
 before placement (all of them, then all but those below the input ports),
 in copies of the repository with ``flow/place.tcl`` patched, not taken.
+The rows of 12-28 at ``5481b66`` are the 1.2 candidate build from the tree
+on (its placement is the row of ``635e859``), and the trial of lane bands
+at 70% density, in a clone with ``flow/floorplan.tcl`` patched.
