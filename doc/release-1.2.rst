@@ -166,9 +166,14 @@ Known weaknesses
 ----------------
 
 - ``clk`` skew at SS is 77.9 ps on the final layout, 2.1 ps inside the
-  limit, against 59.4 ps at the tree with the placement estimate. The
-  latest sink reads 304.1 ps (``u_dtd/x_real[1]``), against 293.9 ps for
-  the latest at the tree; the change was not traced further.
+  limit, against 59.4 ps at the tree with the placement estimate. Sink by
+  sink, the change from the tree's estimate to the extracted layout runs
+  from west to east: the detector, stream input and sweep registers arrive
+  up to 16.7 ps later (the latest, ``u_dtd/x_real[1]``, 304.1 ps against
+  287.6 ps), and the normalizer and cancel registers up to 14 ps earlier
+  (the earliest, ``u_filter/u_cancel/reduced_valid``, 226.2 against
+  234.5 ps). The mean moves by -0.7 ps. Which trunk branch carries the
+  gradient was not traced.
 - Hold at FF is +3.8 ps (``s_axis_dl1_tdata[25]`` to the input skid
   register), the thinnest margin of the run.
 - The sign-off's RTL comparison rests 168 of 33,242 compare points on

@@ -120,6 +120,23 @@ each lane spreads over a band wider than it needs; the trial with bands
 at 70% (``2026-12-28-band-density``) measures what that costs. Frozen
 power at 75.7% misses the 1.1 figure (75.1%) that the release must keep.
 
+Skew from tree to final layout
+------------------------------
+
+``clk`` skew at SS rose from 59.4 ps at the tree (placement estimate,
+clock wires on M5) to 77.9 ps on the final layout (extracted). The own
+clock-tree check, run on both databases with a copy that writes every
+sink's arrival (outside the repository), gives the change sink by sink:
+a mean of -0.7 ps, from -14.0 to +16.7 ps, in a gradient from west to
+east. The detector's registers arrive 5.6 ps later on the mean (up to
+16.7 ps), the stream input's 4.9 ps and the sweep's 3.8 ps, while the
+normalizer's arrive 7.1 ps earlier and the cancel unit's 5.6 ps earlier;
+the spare flops follow their place, from +12.8 ps in the west column to
+-14.0 ps in the east. The latest sink, ``u_dtd/x_real[1]``, went from
+287.6 to 304.1 ps, and the earliest, ``u_filter/u_cancel/reduced_valid``,
+from 234.5 to 226.2 ps. Which trunk branch carries the gradient was not
+traced.
+
 Not run
 -------
 
