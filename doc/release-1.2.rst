@@ -172,8 +172,10 @@ Known weaknesses
   up to 16.7 ps later (the latest, ``u_dtd/x_real[1]``, 304.1 ps against
   287.6 ps), and the normalizer and cancel registers up to 14 ps earlier
   (the earliest, ``u_filter/u_cancel/reduced_valid``, 226.2 against
-  234.5 ps). The mean moves by -0.7 ps. Which trunk branch carries the
-  gradient was not traced.
+  234.5 ps). The mean moves by -0.7 ps. The gradient is in the trunk: the
+  level-3 buffers in the south-west read up to 7.1 ps later than the
+  estimate and those in the east up to 5.6 ps earlier. Its cause was not
+  traced.
 - Hold at FF is +3.8 ps (``s_axis_dl1_tdata[25]`` to the input skid
   register), the thinnest margin of the run.
 - The sign-off's RTL comparison rests 168 of 33,242 compare points on

@@ -134,8 +134,18 @@ normalizer's arrive 7.1 ps earlier and the cancel unit's 5.6 ps earlier;
 the spare flops follow their place, from +12.8 ps in the west column to
 -14.0 ps in the east. The latest sink, ``u_dtd/x_real[1]``, went from
 287.6 to 304.1 ps, and the earliest, ``u_filter/u_cancel/reduced_valid``,
-from 234.5 to 226.2 ps. Which trunk branch carries the gradient was not
-traced.
+from 234.5 to 226.2 ps.
+
+The gradient is already in the trunk (the same copy, writing the arrival
+at each buffer's input): the level-3 BUFx24 in the west and south-west
+(``clkbuf_3_0_0_clk`` at (34.9, 48.9) um, ``clkbuf_3_1_0_clk`` at (76.9,
+45.9) um) read +7.1 and +5.6 ps against the estimate, the two north-west
+ones +1.6 and +1.7 ps, and the four in the east -5.2 to -5.6 ps. At level
+2 the west pair reads +2.5 and +1.1 ps and the east pair -5.5 and -5.6 ps.
+The tree builder balanced the trunk on the estimate, so these 12.7 ps at
+level 3 reach every sink below. Why the west trunk's wires load it more
+than the estimate (detours round the register-file column, the layers
+that the router gave them) was not traced.
 
 Not run
 -------
