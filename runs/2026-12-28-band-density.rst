@@ -59,5 +59,21 @@ candidate.
 Full build
 ----------
 
-Not finished when this record was written. Its detailed route had
-started.
+Not finished when this record was written:
+
+- Route: setup -1.0 ps and hold +7.6 ps after repair on global-route
+  parasitics (candidate: -14.0 and +7.7 ps). The detailed route converges
+  more slowly than the candidate's: 47,223 violations after its first
+  iteration (candidate: 39,051) and 12,311 after the second (7,833); two
+  were left after 40 iterations, 2 hours after the stage began (the
+  candidate's whole route stage took about an hour).
+- The ECO, the fill and the sign-off run had not started.
+
+CI
+--
+
+``.ci/run`` in a clean clone of ``e5c55db`` with the patch applied, empty
+``HOME``: passed in 16 min 55 s. On CI's placement (not timing-driven, 6
+threads) the floorplan check passes, with each lane 99.7 to 99.8% in one
+piece and its read registers within 13.8 to 18.9 um, and so do the spare
+check and each check's refusal of its broken input.
