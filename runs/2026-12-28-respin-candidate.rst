@@ -143,9 +143,13 @@ at each buffer's input): the level-3 BUFx24 in the west and south-west
 ones +1.6 and +1.7 ps, and the four in the east -5.2 to -5.6 ps. At level
 2 the west pair reads +2.5 and +1.1 ps and the east pair -5.5 and -5.6 ps.
 The tree builder balanced the trunk on the estimate, so these 12.7 ps at
-level 3 reach every sink below. Why the west trunk's wires load it more
-than the estimate (detours round the register-file column, the layers
-that the router gave them) was not traced.
+level 3 reach every sink below. One lead, read from the final database
+with a script outside the repository: the west level-1 trunk net
+(``clknet_1_0_0_clk``) is routed 72.0 um long for a half-perimeter of
+61.9 um, mostly on M5, where the east one (``clknet_1_1_0_clk``) is
+routed 60.3 um for 59.5 um; at level 2 the west nets are 60.7 and 54.2 um
+for 57.6 and 54.1 um. The rest of the gradient (layers, the loads of the
+level-3 nets) was not traced.
 
 Not run
 -------
