@@ -64,10 +64,14 @@ Not finished when this record was written:
 - Route: setup -1.0 ps and hold +7.6 ps after repair on global-route
   parasitics (candidate: -14.0 and +7.7 ps). The detailed route converges
   more slowly than the candidate's: 47,223 violations after its first
-  iteration (candidate: 39,051) and 12,311 after the second (7,833); two
-  were left after 40 iterations, 2 hours after the stage began (the
-  candidate's whole route stage took about an hour).
-- The ECO, the fill and the sign-off run had not started.
+  iteration (candidate: 39,051) and 12,311 after the second (7,833). It
+  reached no violation in its 41st iteration, and the stage ended 2 hours
+  8 minutes after it began (the candidate's: about an hour).
+- Routed wire: 728,562 um, against the candidate's 713,936 um. The denser
+  bands shortened the lanes' nets at placement, but the routed layout has
+  more wire, not less, so the tree's power estimate may not hold once
+  routed.
+- The ECO had started; the fill and the sign-off run had not.
 
 CI
 --
