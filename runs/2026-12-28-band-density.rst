@@ -71,7 +71,18 @@ Not finished when this record was written:
   bands shortened the lanes' nets at placement, but the routed layout has
   more wire, not less, so the tree's power estimate may not hold once
   routed.
-- The ECO had started; the fill and the sign-off run had not.
+- Power on the routed databases before the ECO, extracted, TT, the
+  own power runs (``scripts/power_runs.tcl`` and ``scripts/power_runs.py``
+  on a copy of each ``routed.odb``, outside the build): candidate 41.184 /
+  3.943 / 31.172 mW (idle 9.6%, frozen 75.69%); bands at 70% 41.467 /
+  3.836 / 31.127 mW (idle 9.3%, frozen 75.06%). 1.1's sign-off figure is
+  75.09%. Full load rose by 0.28 mW and frozen power fell by 0.05 mW, so
+  the ratio falls, but the margin to 1.1 is 0.03 points.
+- The ECO started from -38.7 ps of setup and +2.6 ps of hold on extracted
+  parasitics (candidate: -13.1 and -2.4 ps), with 27 setup and 30 slew
+  violations and two clock gates over the slew bound; its first route
+  attempt stopped on DRT-1231. The fill and the sign-off run had not
+  started.
 
 CI
 --
