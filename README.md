@@ -94,8 +94,9 @@ every figure at each corner, and `runs/runs.rst` lists every run.
     (`runs/2026-12-28-respin-candidate.rst`). Removing the mapping
     script's buffers did not help (`runs/2026-12-27-synthesis-buffers.rst`);
     lane bands at 70% density instead of the core's 52% gave 75.2% at the
-    tree (`runs/2026-12-28-band-density.rst`), and their full build has
-    not finished.
+    tree and 75.06% routed before the ECO, against 1.1's 75.09%, but start
+    the ECO 38.7 ps short of setup (`runs/2026-12-28-band-density.rst`);
+    their full build has not finished.
   - `clk` skew at SS is 77.9 ps on the final layout, against 59.4 ps at
     the tree and the limit of 80 ps. The rise is a west-to-east gradient
     that is already in the clock trunk, which the tree builder balanced on
