@@ -7,6 +7,7 @@
     "rtl/pimc_sram_rf128x64.sv",
     "rtl/pimc_booth_mult.sv",
     "rtl/pimc_csa42.sv",
+    "rtl/pimc_stream_carrier.sv",
     "rtl/pimc_stream_in.sv",
     "rtl/pimc_align.sv",
     "rtl/pimc_basis_saturate.sv",

@@ -87,15 +87,16 @@ module pimc #(parameter int N_LANES = 3) (
   logic                  dtd_busy;
 
   // downlink pair
-  logic        dl_ready;
+  logic        dl0_ready;
+  logic        dl1_ready;
   logic [63:0] pair_data;
   logic        pair_valid;
   logic        pair_pop;
   logic        ul_ready;
 
   // no stream transfer while rst_n is low
-  assign s_axis_dl0_tready = dl_ready && rst_n;
-  assign s_axis_dl1_tready = dl_ready && rst_n;
+  assign s_axis_dl0_tready = dl0_ready && rst_n;
+  assign s_axis_dl1_tready = dl1_ready && rst_n;
   assign s_axis_ul_tready = ul_ready && rst_n;
 
   pimc_stream_in u_stream_in (
@@ -106,7 +107,8 @@ module pimc #(parameter int N_LANES = 3) (
     .s_axis_dl0_tvalid(s_axis_dl0_tvalid),
     .s_axis_dl1_tdata(s_axis_dl1_tdata),
     .s_axis_dl1_tvalid(s_axis_dl1_tvalid),
-    .dl_ready(dl_ready),
+    .dl0_ready(dl0_ready),
+    .dl1_ready(dl1_ready),
     .pair_data(pair_data),
     .pair_valid(pair_valid),
     .pair_pop(pair_pop)

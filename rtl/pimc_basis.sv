@@ -122,26 +122,31 @@ module pimc_basis #(parameter int N_LANES = 3) (
     end
   end
 
-  // nco, advanced by every accepted pair. While the register file is in
-  // reset the load toggle is followed, so a pending load is dropped
+  // nco, advanced by every accepted pair. Every change of the load toggle
+  // leaves a load pending until the next pair applies it with the phase
+  // written last; the register file's reset and rst_n drop a pending load
   logic [31:0] phase;
   logic        load_seen;
+  logic        load_pending;
+  logic        load_now;
+
+  assign load_now = load_pending || cfg_nco_load != load_seen;
 
   always_ff @(posedge clk) begin
+    load_seen <= cfg_nco_load;
     if (!rst_n) begin
       phase <= 32'd0;
-      load_seen <= cfg_nco_load;
-    end else begin
+      load_pending <= 1'b0;
+    end else if (cfg_resetting) begin
+      load_pending <= 1'b0;
       if (pair_pop) begin
-        if (cfg_nco_load != load_seen && !cfg_resetting) begin
-          phase <= cfg_nco_phase;
-        end else begin
-          phase <= phase + cfg_nco_inc;
-        end
+        phase <= phase + cfg_nco_inc;
       end
-      if (pair_pop || cfg_resetting) begin
-        load_seen <= cfg_nco_load;
-      end
+    end else if (pair_pop) begin
+      load_pending <= 1'b0;
+      phase <= load_now ? cfg_nco_phase : phase + cfg_nco_inc;
+    end else begin
+      load_pending <= load_now;
     end
   end
 
@@ -426,22 +431,26 @@ module pimc_basis #(parameter int N_LANES = 3) (
   if (FIFTH) begin : g_fifth
     logic [31:0] phase3;
     logic        load3_seen;
+    logic        load3_pending;
+    logic        load3_now;
+
+    assign load3_now = load3_pending || cfg_nco3_load != load3_seen;
 
     always_ff @(posedge clk) begin
+      load3_seen <= cfg_nco3_load;
       if (!rst_n) begin
         phase3 <= 32'd0;
-        load3_seen <= cfg_nco3_load;
-      end else begin
+        load3_pending <= 1'b0;
+      end else if (cfg_resetting) begin
+        load3_pending <= 1'b0;
         if (pair_pop) begin
-          if (cfg_nco3_load != load3_seen && !cfg_resetting) begin
-            phase3 <= cfg_nco3_phase;
-          end else begin
-            phase3 <= phase3 + cfg_nco3_inc;
-          end
+          phase3 <= phase3 + cfg_nco3_inc;
         end
-        if (pair_pop || cfg_resetting) begin
-          load3_seen <= cfg_nco3_load;
-        end
+      end else if (pair_pop) begin
+        load3_pending <= 1'b0;
+        phase3 <= load3_now ? cfg_nco3_phase : phase3 + cfg_nco3_inc;
+      end else begin
+        load3_pending <= load3_now;
       end
     end
 

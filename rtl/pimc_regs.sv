@@ -276,6 +276,29 @@ module pimc_regs #(parameter int N_LANES = 3) (
     end
   end
 
+  // the answer is held in aclk registers, loaded as TAP_STATUS is set, so a
+  // finished readback survives rst_n
+  logic [45:0] tap_answer;
+  logic        answer_load;
+  logic        answer_clk;
+
+  assign answer_load = aresetn && !tap_write && !outstanding && !reissue && waiting;
+
+  pimc_clock_gate u_answer_gate (
+    .clk(aclk),
+    .enable(answer_load || !aresetn),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (!aresetn) begin
+      tap_answer <= '0;
+    end else begin
+      tap_answer <= tap_value;
+    end
+  end
+
   // read channel, one read at a time
   logic [9:0] read_word;
   logic       have_read;
@@ -327,8 +350,8 @@ module pimc_regs #(parameter int N_LANES = 3) (
       10'h00A: read_value = cfg_delta;
       10'h030: read_value = {25'd0, status_clearing, status_bypass, status_frozen, status_index};
       10'h031: read_value = {22'd0, tap_sel[6:5], 3'd0, tap_sel[4:0]};
-      10'h032: read_value = tap_ready ? {{9{tap_value[22]}}, tap_value[22:0]} : 32'd0;
-      10'h033: read_value = tap_ready ? {{9{tap_value[45]}}, tap_value[45:23]} : 32'd0;
+      10'h032: read_value = tap_ready ? {{9{tap_answer[22]}}, tap_answer[22:0]} : 32'd0;
+      10'h033: read_value = tap_ready ? {{9{tap_answer[45]}}, tap_answer[45:23]} : 32'd0;
       10'h034: read_value = {31'd0, tap_ready};
       10'h03F: read_value = {24'h50494D, 8'(N_LANES)};
       default: begin

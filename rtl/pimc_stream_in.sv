@@ -6,57 +6,45 @@ module pimc_stream_in (
   input  logic        s_axis_dl0_tvalid,
   input  logic [31:0] s_axis_dl1_tdata,
   input  logic        s_axis_dl1_tvalid,
-  output logic        dl_ready,
+  output logic        dl0_ready,
+  output logic        dl1_ready,
   output logic [63:0] pair_data,
   output logic        pair_valid,
   input  logic        pair_pop
 );
 
-  logic [63:0] skid_data;
-  logic        skid_valid;
-  logic        push;
+  // each carrier has its own two-entry buffer and registered ready, so a
+  // sample moves in the cycle of its own handshake; pair k is the head of
+  // both buffers, sample k of each carrier
+  logic        head0_valid;
+  logic        head1_valid;
   logic        pop;
 
-  // a pair moves only when both carriers are valid
-  assign push = dl_ready && s_axis_dl0_tvalid && s_axis_dl1_tvalid;
+  assign pair_valid = head0_valid && head1_valid;
   assign pop = pair_valid && pair_pop;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (pop) begin
-        pair_valid <= skid_valid || push;
-        skid_valid <= 1'b0;
-      end else if (push) begin
-        pair_valid <= 1'b1;
-        skid_valid <= pair_valid;
-      end
-    end
-  end
+  pimc_stream_carrier u_carrier0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clearing(clearing),
+    .tdata(s_axis_dl0_tdata),
+    .tvalid(s_axis_dl0_tvalid),
+    .ready(dl0_ready),
+    .head_data(pair_data[31:0]),
+    .head_valid(head0_valid),
+    .pop(pop)
+  );
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      pair_data <= skid_valid ? skid_data : {s_axis_dl1_tdata, s_axis_dl0_tdata};
-    end else if (push && !pair_valid) begin
-      pair_data <= {s_axis_dl1_tdata, s_axis_dl0_tdata};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push && pair_valid && !pop) begin
-      skid_data <= {s_axis_dl1_tdata, s_axis_dl0_tdata};
-    end
-  end
-
-  // ready is registered, and low while the clear sweep runs
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dl_ready <= 1'b0;
-    end else begin
-      dl_ready <= !clearing && !(pair_valid && (skid_valid || push) && !pop);
-    end
-  end
+  pimc_stream_carrier u_carrier1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clearing(clearing),
+    .tdata(s_axis_dl1_tdata),
+    .tvalid(s_axis_dl1_tvalid),
+    .ready(dl1_ready),
+    .head_data(pair_data[63:32]),
+    .head_valid(head1_valid),
+    .pop(pop)
+  );
 
 endmodule

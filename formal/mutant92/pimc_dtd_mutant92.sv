@@ -208,8 +208,12 @@ module pimc_dtd_mutant92 (
       bin <= next_bin;
       in_band <= next_bin >= cfg_bin_lo && next_bin <= cfg_bin_hi;
       average_shift <= cfg_ash;
-      band_low <= cfg_bin_lo;
-      band_high <= cfg_bin_hi;
+      // the decision is formed in the sample after the block's last bin
+      // and takes K from the band in force at that bin
+      if (next_position != 6'd63) begin
+        band_low <= cfg_bin_lo;
+        band_high <= cfg_bin_hi;
+      end
     end else if (dtd_busy) begin
       cycle <= cycle + 5'd1;
     end
