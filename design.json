@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 32,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=idle",
@@ -77,7 +77,11 @@
       "+test=modes +case=bypass",
       "+test=modes +case=modes",
       "+test=regs +seed=7",
-      "+test=late_downlink +case=bypass"
+      "+test=late_downlink +case=bypass",
+      "+test=carrier_skew +case=workload +seed=11",
+      "+test=nco_loads +case=nco_loads",
+      "+test=tap_reset +case=workload +seed=13",
+      "+test=band_late +case=band_late"
     ],
     "timescale": "1ns/1ps"
   },
