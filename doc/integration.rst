@@ -79,8 +79,11 @@ reset        clock   minimum length       after release
 ``rst_n``    clk     8 ``clk`` cycles     stream ``tready`` low for the clear sweep,
                                           rising no later than 136 cycles after the
                                           first cycle with ``rst_n`` high
-``aresetn``  aclk    2 ``aclk`` cycles    an access in the first ``aclk`` cycle after
-                                          release is accepted
+``aresetn``  aclk    2 ``aclk`` cycles    ``AWREADY``, ``WREADY`` and ``ARREADY`` rise at
+                                          the first ``aclk`` edge with ``aresetn`` high,
+                                          so an access presented in the first ``aclk``
+                                          cycle after release is accepted at the second
+                                          edge with ``aresetn`` high
 ===========  ======  ===================  =============================================
 
 ``rst_n`` resets the ``clk`` domain only and leaves the register file
