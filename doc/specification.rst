@@ -128,9 +128,10 @@ Both accumulators advance by their increment registers once for every
 downlink pair that the block accepts, in bypass and when a pair is discarded
 at a restart too, so the NCO phase after bypass is the phase of an
 uninterrupted run. Frame ``k`` uses the accumulator as it stands before the
-advance of pair ``k``. A write of an NCO phase register replaces the advance
-of the next accepted pair, so the frame after that pair uses the written
-phase.
+advance of pair ``k``. A write of an NCO phase register leaves a load
+pending, and the next pair that starts a frame or is discarded loads the
+accumulator with the value written last in place of its advance, so the
+frame after that pair uses that phase.
 
 ``rot(p, phi)`` multiplies ``p`` by the NCO vector of ``phi``, a complex
 number of 18-bit parts made by CORDIC, with the CORDIC gain (1.64676) left
@@ -301,13 +302,15 @@ For each bin ``k`` with ``BIN_LO <= k <= BIN_HI``, after its update::
     c_k = 0 if Dn = 0, else min(65536, floor(N * 2^16 / Dn))
 
 After the last bin of block ``g`` the detector has ``C = sum of c_k``,
-``W = sum of Syy`` over the band (saturated at ``2^32 - 1``) and the bin count
-``K = BIN_HI - BIN_LO + 1``, from the band in force at the last bin. The step index is the number of thresholds
-``COH_THR[i]`` (i = 1 to 15) with ``C >= COH_THR[i] * K``, and the decision
-is freeze when ``C < FREEZE_COH * K`` and ``W > FREEZE_POW``. An empty band
-(``K <= 0``) gives step index 0 and no freeze. Comparing ``C`` with a
-threshold times ``K`` is the same as comparing the floor of the mean
-coherence with the threshold.
+``W = sum of Syy`` (saturated at ``2^32 - 1``) and the bin count
+``K = BIN_HI - BIN_LO + 1``. ``C`` and ``W`` sum the bins that were in the
+band in force at their own samples, and ``K`` comes from the band in force
+at the last bin. The step index is the number of thresholds ``COH_THR[i]``
+(i = 1 to 15) with ``C >= COH_THR[i] * K``, and the decision is freeze when
+``C < FREEZE_COH * K`` and ``W > FREEZE_POW``. An empty band (``K <= 0``)
+gives step index 0 and no freeze. Comparing ``C`` with a threshold times
+``K`` is the same as comparing the floor of the mean coherence with the
+threshold.
 
 The decision from block ``g`` applies to the residuals ``e[n]`` with
 ``n - u0 >= 64(g + 2) + 2``, which are in block ``g + 2`` and later, so a new
@@ -322,14 +325,17 @@ Bypass is entered at the next sweep start, or at once when no sweep is
 running. Estimates still queued are discarded. A sweep already running
 completes, with its tap writes. In bypass no memory is enabled, no sweep or
 basis frame runs, the detector and the normalizer are stopped, and the
-uplink passes through. Downlink pairs are accepted and discarded, pair ``k``
-only once uplink sample ``k`` has been accepted, so both numberings continue
-together. In bypass the uplink may lead the downlink by at most
-32,767 samples. Leaving bypass is a restart. It takes effect once the uplink numbering has
-reached the downlink numbering, so pairs taken ahead of the uplink before
-bypass began are never renumbered. Entering bypass stops the detector where
-it stands: spectra updates already made are kept, and the block whose
-output was in progress gives no decision.
+uplink passes through. Each carrier's two-entry buffer accepts samples ahead
+of the uplink until it is full, and pair ``k`` is discarded, advancing the
+NCO accumulators, once uplink sample ``k`` has been accepted, so both
+numberings continue together. In bypass the uplink may lead the downlink by
+at most 32,767 samples. Leaving bypass is a restart. It takes effect once
+the uplink numbering has reached the downlink numbering, so pairs taken
+ahead of the uplink before bypass began are never renumbered, and pairs
+waiting in the buffers keep their numbers. Entering bypass stops the
+detector where it stands: spectra updates already made are kept, and the
+block whose output was in progress gives no decision. A pair that the
+detector has not taken when bypass is entered may be processed or dropped.
 
 Freeze is the detector's decision. It travels with each scaled residual and
 holds off the tap writes of that residual's sweep. The sweep schedule,
@@ -344,16 +350,20 @@ register of the ``clk`` domain is reset, in bypass too), and a tap readback
 completes with zero. After release, the tap RAMs (32 words, every lane at
 once) and the whole spectra RAM (128 words) are cleared by a write sweep of
 128 cycles, with every ``tready`` low. Every ``tready`` rises no later than
-136 cycles after the first cycle with ``rst_n`` high. Register values in the
-``aclk`` domain are unchanged by ``rst_n``.
+136 cycles after the first cycle with ``rst_n`` high. ``rst_n`` sets both NCO
+accumulators to zero and cancels an NCO phase load that has not yet
+happened. Register values in the ``aclk`` domain, a finished tap readback
+included, are unchanged by ``rst_n``.
 
 ``aresetn`` must be held low for at least 2 ``aclk`` cycles. It returns every
 register to its reset value (so the datapath enters bypass at its next
 opportunity), abandons a tap readback in flight and cancels an NCO phase
 load that has not yet happened. From the first ``aclk`` edge at which
 ``aresetn`` is low, the slave holds ``AWREADY``, ``WREADY``, ``ARREADY``,
-``BVALID`` and ``RVALID`` low. An access presented in the first ``aclk``
-cycle after release is accepted.
+``BVALID`` and ``RVALID`` low. ``AWREADY``, ``WREADY`` and ``ARREADY`` rise
+at the first ``aclk`` edge with ``aresetn`` high, so an access presented in
+the first ``aclk`` cycle after release is accepted at the second edge with
+``aresetn`` high.
 
 Power management
 ----------------
@@ -371,15 +381,18 @@ detector                                  not bypass, or busy
 normalizer power tracker                  not bypass, or busy
 normalizer residual scaling               not bypass and not frozen, or busy
 register file fields (``aclk``)           a write, or ``aresetn`` low
+tap readback answer (``aclk``)            a readback result, or ``aresetn`` low
 ========================================  =========================================
 
-The register file's 759 field bits take ``aclk`` through a gate that is
-open in the cycle of a write and while ``aresetn`` is low, so they load
-and reset in the same cycles as on an ungated clock. The gate's enable is
-the write strobe ORed with the reset, with no flip-flop of its own, since a
-field loads in the cycle of its write. The AXI4-Lite handshake, the read
-data, the readback and the reset-tracking registers stay on the ungated
-``aclk``, because they move with no write pending.
+The register file's 759 field bits take ``aclk`` through a gate that is open
+in the cycle of a write and while ``aresetn`` is low, so they load and reset
+in the same cycles as on an ungated clock. The gate's enable is the write
+strobe ORed with the reset, with no flip-flop of its own, since a field
+loads in the cycle of its write. The AXI4-Lite handshake, the read data, the
+readback control and the reset-tracking registers stay on the ungated
+``aclk``, because they move with no write pending. The 46-bit readback
+answer (``TAP_I``, ``TAP_Q``) has a gate of the same kind, open in the cycle
+that sets ``TAP_STATUS``.
 
 Busy covers the tail of a sweep, a basis frame and the detector's decision,
 so a gate never closes with a memory enable or write pending. Every enable
@@ -574,22 +587,23 @@ static IR drop, each rail                   at most 3% at 1.25 times full-load p
 Units
 -----
 
-=====================  =============================================================
-module                 function
-=====================  =============================================================
-``pimc``               top; parameter ``N_LANES`` (3); port ``tready`` gates
-``pimc_stream_in``     downlink pair skid buffer (two entries, registered ready)
-``pimc_align``         two alignment buffers (``fakeram7_256x32``), fill counter
-``pimc_basis``         pair acceptance and discard, NCO accumulators, products, CORDIC
-``pimc_sweep``         clear sweep, bypass state, restarts, sweep schedule, readback
-``pimc_lane``          history and taps (``fakeregfile_32x46`` each), MAC, update
-``pimc_cancel``        estimate queue, uplink pipeline, cleaned output
-``pimc_nlms``          power tracker, scaling of the residual, decision in force
-``pimc_dtd``           transforms, spectra (``fakeregfile_128x64`` each), decision
-``pimc_regs``          AXI4-Lite slave and register file on ``aclk``
-``pimc_clock_gate``    wrapper of the ICG cell
-``pimc_sram_*``        wrappers of the three memory macros
-=====================  =============================================================
+=======================  =============================================================
+module                   function
+=======================  =============================================================
+``pimc``                 top; parameter ``N_LANES`` (3); port ``tready`` gates
+``pimc_stream_in``       downlink pairs from the two carrier buffers
+``pimc_stream_carrier``  one carrier's skid buffer (two entries, registered ready)
+``pimc_align``           two alignment buffers (``fakeram7_256x32``), fill counter
+``pimc_basis``           pair acceptance and discard, NCO accumulators, products, CORDIC
+``pimc_sweep``           clear sweep, bypass state, restarts, sweep schedule, readback
+``pimc_lane``            history and taps (``fakeregfile_32x46`` each), MAC, update
+``pimc_cancel``          estimate queue, uplink pipeline, cleaned output
+``pimc_nlms``            power tracker, scaling of the residual, decision in force
+``pimc_dtd``             transforms, spectra (``fakeregfile_128x64`` each), decision
+``pimc_regs``            AXI4-Lite slave and register file on ``aclk``
+``pimc_clock_gate``      wrapper of the ICG cell
+``pimc_sram_*``          wrappers of the three memory macros
+=======================  =============================================================
 
 Every unit that has a root clock gate holds the gate and its enable
 flip-flop itself. The enable flip-flop is set while ``rst_n`` is low, and its
@@ -614,7 +628,7 @@ signal                                 from         to           meaning
 ``dtd_busy``                           dtd          sweep        the detector is still working on taken samples
 ``cfg_*``                              regs (aclk)  clk units    register fields, read directly
 ``tap_request`` (toggle), ``tap_sel``  regs (aclk)  sweep        readback request
-``tap_done`` (toggle), ``tap_value``   sweep        regs (aclk)  readback answer, held until the next request
+``tap_done`` (toggle), ``tap_value``   sweep        regs (aclk)  readback answer, copied into ``TAP_I`` and ``TAP_Q``
 ``status_*``                           sweep, nlms  regs (aclk)  ``STATUS`` fields, levels
 =====================================  ===========  ===========  ====================================================
 
