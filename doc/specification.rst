@@ -90,14 +90,14 @@ Taps, the running power and the averaged spectra are kept through bypass.
 Basis generator
 ---------------
 
-Basis frame ``k`` starts when both carriers present pair ``k`` and frame
-``k-1`` has passed its result on. It writes pair ``k`` to the two alignment
+Basis frame ``k`` starts when both samples of pair ``k`` have been
+accepted and frame ``k-1`` has passed its result on. It writes pair ``k`` to the two alignment
 buffers at address ``k mod 256``, reads pair ``j = k + 2 - D`` back from
 address ``j mod 256`` (zero if ``j < u0``), and forms the basis samples
 ``b_l[k+2]`` of every lane from pair ``j``. The result is held until the sweep
 for uplink sample ``k+2`` writes it to the lane histories. Frame ``k`` must
-deliver its result no more than 24 cycles after pair ``k`` is presented at
-both carrier inputs, provided that the hold register is free and that at
+deliver its result no more than 24 cycles after the later sample of pair
+``k`` is accepted, provided that the hold register is free and that at
 least 18 cycles have passed since the previous pair was accepted or since
 the restart. The first frame after a restart or a discarded pair can take up
 to 39 cycles, because the NCO vector for its phase is made anew.
