@@ -372,6 +372,7 @@ module pimc_tb;
 
   int ul_sent = 0;
   int dl_sent = 0;
+  int carrier_sent [2];
   int out_count = 0;
   bit check_outputs = 1'b0;
   bit latency_on = 1'b0;
@@ -384,6 +385,7 @@ module pimc_tb;
   longint ul_first [MAX_ROWS];
   longint ul_accept [MAX_ROWS];
   longint dl_first [MAX_ROWS];
+  longint carrier_first [2][MAX_ROWS];
   longint out_first [MAX_ROWS];
   bit latency_armed [MAX_ROWS];
   bit write_flag [MAX_ROWS + 8];
@@ -392,7 +394,7 @@ module pimc_tb;
   longint window_count = 0;
   longint window_cycles = 0;
   bit ul_stamped = 1'b0;
-  bit dl_stamped = 1'b0;
+  bit carrier_stamped [2];
   bit out_stamped = 1'b0;
   longint out_first_edge = 0;
   bit out_held = 1'b0;
@@ -413,7 +415,7 @@ module pimc_tb;
   logic rst_n_last = 1'b1;
   longint release_edge = 0;
   bit release_pending = 1'b0;
-  bit release_dl_ready = 1'b0;
+  bit release_dl_ready [2];
   bit release_ul_ready = 1'b0;
   int resets_checked = 0;
 
@@ -423,6 +425,11 @@ module pimc_tb;
       source_next[s] = 0;
       gap_until[s] = 0;
       carrier_phase[s] = 0.0;
+    end
+    for (int c = 0; c < 2; c++) begin
+      carrier_sent[c] = 0;
+      carrier_stamped[c] = 1'b0;
+      release_dl_ready[c] = 1'b0;
     end
     for (int i = 0; i < MAX_ROWS + 8; i++) begin
       write_flag[i] = 1'b1;
@@ -435,6 +442,8 @@ module pimc_tb;
       ul_first[i] = 0;
       ul_accept[i] = 0;
       dl_first[i] = 0;
+      carrier_first[0][i] = 0;
+      carrier_first[1][i] = 0;
       out_first[i] = 0;
       latency_armed[i] = 1'b0;
     end
@@ -476,7 +485,7 @@ module pimc_tb;
   always @(posedge clk) begin : monitor
     longint now;
     bit ul_fire;
-    bit dl_fire;
+    bit dl_fire [2];
     bit out_fire;
     bit fire;
     int row;
@@ -489,7 +498,9 @@ module pimc_tb;
       reset_seen = 1'b1;
     end
     ul_fire = source_valid[2] && ul_tready;
-    dl_fire = source_valid[0] && source_valid[1] && dl0_tready;
+    // each carrier moves on its own handshake
+    dl_fire[0] = source_valid[0] && dl0_tready;
+    dl_fire[1] = source_valid[1] && dl1_tready;
     out_fire = m_tvalid && m_tready;
 
     if (reset_seen) begin
@@ -497,30 +508,29 @@ module pimc_tb;
       if (!rst_n && (dl0_tready || dl1_tready || ul_tready)) begin
         report("a stream tready is high while rst_n is asserted");
       end
-      if (dl0_tready !== dl1_tready) begin
-        report("s_axis_dl0_tready and s_axis_dl1_tready differ");
-      end
       if (!rst_n && !rst_n_last && m_tvalid) begin
         report("m_axis_ul_tvalid high after a reset edge");
       end
       if (rst_n && !rst_n_last) begin
         release_edge = now;
         release_pending = 1'b1;
-        release_dl_ready = 1'b0;
+        release_dl_ready[0] = 1'b0;
+        release_dl_ready[1] = 1'b0;
         release_ul_ready = 1'b0;
       end
       if (rst_n && release_pending) begin
-        if (now - release_edge < CLEAR_CYCLES && (dl0_tready || ul_tready)) begin
+        if (now - release_edge < CLEAR_CYCLES && (dl0_tready || dl1_tready || ul_tready)) begin
           report($sformatf("a stream tready is high %0d cycles after rst_n, inside the clear sweep",
                            now - release_edge));
           release_pending = 1'b0;
         end
-        release_dl_ready |= dl0_tready;
+        release_dl_ready[0] |= dl0_tready;
+        release_dl_ready[1] |= dl1_tready;
         release_ul_ready |= ul_tready;
         if (now - release_edge == READY_LIMIT) begin
-          if (!release_dl_ready || !release_ul_ready) begin
-            report($sformatf("tready not raised %0d cycles after rst_n (downlink %0d, uplink %0d)",
-                             READY_LIMIT, release_dl_ready, release_ul_ready));
+          if (!release_dl_ready[0] || !release_dl_ready[1] || !release_ul_ready) begin
+            report($sformatf("tready not raised %0d cycles after rst_n (carrier 0 %0d, carrier 1 %0d, uplink %0d)",
+                             READY_LIMIT, release_dl_ready[0], release_dl_ready[1], release_ul_ready));
           end
           resets_checked++;
           release_pending = 1'b0;
@@ -548,14 +558,17 @@ module pimc_tb;
       dl_sent = 0;
       out_count = 0;
       ul_stamped = 1'b0;
-      dl_stamped = 1'b0;
+      for (int c = 0; c < 2; c++) begin
+        carrier_sent[c] = 0;
+        carrier_stamped[c] = 1'b0;
+      end
       out_stamped = 1'b0;
       last_writer = -1000000;
       for (int s = 0; s < 3; s++) begin
         source_next[s] = 0;
         source_valid[s] <= 1'b0;
       end
-      if (ul_fire || dl_fire) begin
+      if (ul_fire || dl_fire[0] || dl_fire[1]) begin
         report("a stream transfer while rst_n is asserted");
       end
     end else if (reset_seen) begin
@@ -577,18 +590,27 @@ module pimc_tb;
         ul_stamped = 1'b0;
         last_progress = now;
       end
-      if (source_valid[0] && source_valid[1] && !dl_stamped) begin
-        dl_first[source_row[0]] = now;
-        dl_stamped = 1'b1;
-      end
-      if (dl_fire) begin
-        dl_stamped = 1'b0;
-        if (source_row[0] != dl_sent || source_row[1] != dl_sent) begin
-          report($sformatf("downlink rows %0d and %0d accepted as pair %0d",
-                           source_row[0], source_row[1], dl_sent));
+      // carrier first presentations and transfers; a pair is complete
+      // once both carriers have moved its sample, and it is presented when
+      // the later of the two is first shown
+      for (int c = 0; c < 2; c++) begin
+        if (source_valid[c] && !carrier_stamped[c]) begin
+          carrier_first[c][source_row[c]] = now;
+          carrier_stamped[c] = 1'b1;
         end
+        if (dl_fire[c]) begin
+          carrier_stamped[c] = 1'b0;
+          if (source_row[c] != carrier_sent[c]) begin
+            report($sformatf("carrier %0d row %0d accepted as sample %0d", c, source_row[c], carrier_sent[c]));
+          end
+          carrier_sent[c]++;
+          last_progress = now;
+        end
+      end
+      while (dl_sent < carrier_sent[0] && dl_sent < carrier_sent[1]) begin
+        dl_first[dl_sent] = (carrier_first[0][dl_sent] > carrier_first[1][dl_sent])
+                            ? carrier_first[0][dl_sent] : carrier_first[1][dl_sent];
         dl_sent++;
-        last_progress = now;
       end
 
       // cleaned output
@@ -634,7 +656,7 @@ module pimc_tb;
 
       // next presentations
       for (int s = 0; s < 3; s++) begin
-        fire = (s == 2) ? ul_fire : dl_fire;
+        fire = (s == 2) ? ul_fire : (s == 1) ? dl_fire[1] : dl_fire[0];
         if (fire && source_mode[s] == GAPS) begin
           gap_until[s] = now + 1 + next_gap(s);
         end
