@@ -318,6 +318,52 @@ def case_sum_wrap_negative():
     return sum_wrap_case(-31000)
 
 
+# Two NCO_PHASE writes complete before the first pair, and two more complete
+# inside one pair period at the carrier rate, after pair NCO_WRITE_PAIR - 1
+# has moved at both carrier inputs. Only the value written last is loaded,
+# by the next pair or the one after it, and NCO_INC 0 holds each loaded
+# phase, so the cleaned samples show which phase every frame used.
+NCO_WRITE_PAIR = 300
+NCO_LOAD_WINDOW = range(NCO_WRITE_PAIR, NCO_WRITE_PAIR + 2)
+
+
+def case_nco_loads():
+    writes = [register("NCO_INC", 0), register("NCO_PHASE", 0x40000000), register("NCO_PHASE", 0x20000000),
+              register("CTRL", 0), register("DELAY", 20), register("BAND", 0x3802)]
+    pairs, uplinks, parts = pim_case(20, 420, writes)
+    late = [(NCO_WRITE_PAIR, REGISTER_NAMES["NCO_PHASE"], 0x60000000),
+            (NCO_WRITE_PAIR, REGISTER_NAMES["NCO_PHASE"], 0x10000000)]
+    return {"writes": writes, "pairs": pairs, "uplinks": uplinks, "parts": parts,
+            "late_writes": late, "load_window": NCO_LOAD_WINDOW,
+            "what": "NCO_INC 0, NCO_PHASE written 0x40000000 then 0x20000000 before the first pair, "
+                    "and 0x60000000 then 0x10000000 inside one pair period"}
+
+
+# With u0 = 0, uplink sample 254 carries bin 63, the last bin of block 2. The
+# streams stop after it and BAND is written empty in the stall, so block 2
+# keeps the full band (step index 15 under COH_THR[i] = 100 i) and block 3
+# takes the empty band (step index 0).
+BAND_LAST_BIN = 254
+
+
+def case_band_late():
+    writes = ([register("CTRL", 0), register("DELAY", 20), register("NCO_INC", 0x0C4A5F13),
+               register("BAND", 0x3F00)]
+              + [(0x040 + 4 * i, 100 * i) for i in range(1, 16)])
+    pairs, uplinks, parts = pim_case(21, 420, writes)
+    stalled = [(BAND_LAST_BIN + 1, REGISTER_NAMES["BAND"], 0x003F)]
+    case = {"writes": writes, "pairs": pairs, "uplinks": uplinks, "parts": parts,
+            "stalled_writes": stalled,
+            "what": "COH_THR[i] = 100 i, full band, BAND written empty in a stall after "
+                    "uplink sample 254, which carries the last bin of block 2"}
+    model, _, _ = run(case)
+    decisions = model.detector.decisions
+    if decisions[2] != (15, False) or decisions[3] != (0, False):
+        raise SystemExit(f"band_late: blocks 2 and 3 decide {decisions[2]} and {decisions[3]}, "
+                         "not (15, no freeze) and (0, no freeze)")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -330,6 +376,8 @@ CASES = {
     "refill": case_refill,
     "sum_wrap_positive": case_sum_wrap_positive,
     "sum_wrap_negative": case_sum_wrap_negative,
+    "nco_loads": case_nco_loads,
+    "band_late": case_band_late,
 }
 
 
@@ -355,10 +403,11 @@ def stalled_bypass(case):
     return periods
 
 
-def run(case, bypass_events=(), trace=None):
+def run(case, bypass_events=(), trace=None, more_writes=()):
     """trace, if given, gets the TRACED_TAPS as each sweep reads them."""
     bypass_events = list(bypass_events) + stalled_bypass(case)
-    writes = list(case.get("changes", ())) + list(case.get("stalled_writes", ()))
+    writes = (list(case.get("changes", ())) + list(case.get("stalled_writes", ()))
+              + list(more_writes))
     registers = Registers()
     model = Pimc(N_LANES, registers)
     for address, data in case["writes"]:
@@ -533,6 +582,8 @@ def generate(name, folder):
                         case["what"])]
         lines += [f"{n:08X} {address:03X} {data:08X}\n" for n, address, data in case["stalled_writes"]]
         (folder / f"{name}.evt").write_text("".join(lines))
+    if "load_window" in case:
+        return generate_load_window(name, folder, case)
     if "events" not in case:
         trace = [] if case.get("trace") else None
         model, cleaned, flags = run(case, trace=trace)
@@ -555,6 +606,28 @@ def generate(name, folder):
         write_taps(folder / f"{name}.taps.{restart}", name, case, model, note)
         lines.append(summary(f"{name} (restart at {restart})", case, model, cleaned, flags))
     return lines
+
+
+def generate_load_window(name, folder, case):
+    """One file set for each pair that can take the writes made during traffic."""
+    window = case["load_window"]
+    lines = [header(name, "writes during traffic at the carrier rate: downlink pair number before "
+                    "whose transfer at both carrier inputs every write of the group completes, "
+                    "address, data", case["what"])]
+    lines.append(f"// outcome files NAME.out.K, NAME.upd.K and NAME.taps.K for the writes taking "
+                 f"effect at pair K = {window.start} to {window.stop - 1}\n")
+    lines += [f"{n:08X} {address:03X} {data:08X}\n" for n, address, data in case["late_writes"]]
+    (folder / f"{name}.evt").write_text("".join(lines))
+    summaries = []
+    for pair in window:
+        writes = [(pair, address, data) for _, address, data in case["late_writes"]]
+        model, cleaned, flags = run(case, more_writes=writes)
+        note = f", for the writes during traffic taking effect at pair {pair}"
+        write_out(folder / f"{name}.out.{pair}", name, case, cleaned, note)
+        write_upd(folder / f"{name}.upd.{pair}", name, case, [2 if f is None else int(f) for f in flags], note)
+        write_taps(folder / f"{name}.taps.{pair}", name, case, model, note)
+        summaries.append(summary(f"{name} (writes at pair {pair})", case, model, cleaned, flags))
+    return summaries
 
 
 def main(argv=None):
