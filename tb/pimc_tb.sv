@@ -28,6 +28,10 @@ module pimc_tb;
   localparam int CARRIER = 1;
   localparam int GAPS = 2;
   localparam int HOLD = 3;
+  // each carrier its own master, a new sample 33 to 41 cycles after its own transfer
+  localparam int OWN = 4;
+  // carriers paced by pairs at random gaps, one of them 1 to 6 cycles late
+  localparam int SKEW = 5;
 
   // sink pacing
   localparam int READY = 0;
@@ -368,6 +372,11 @@ module pimc_tb;
   int source_end = 0;
   bit traffic_on = 1'b0;
   int gap_long = 120;
+  int lockstep_rows = 0;
+  int lockstep_gap [MAX_ROWS];
+  longint alone_cycles [2];
+  longint alone_moves [2];
+  int carrier_lead = 0;
   int sink_mode = READY;
 
   int ul_sent = 0;
@@ -430,6 +439,8 @@ module pimc_tb;
       carrier_sent[c] = 0;
       carrier_stamped[c] = 1'b0;
       release_dl_ready[c] = 1'b0;
+      alone_cycles[c] = 0;
+      alone_moves[c] = 0;
     end
     for (int i = 0; i < MAX_ROWS + 8; i++) begin
       write_flag[i] = 1'b1;
@@ -465,9 +476,18 @@ module pimc_tb;
         due = carrier_base + real'(row - carrier_row) * CARRIER_CYCLES + carrier_phase[s];
         return real'(now + 1) >= due;
       end
-      GAPS: return now + 1 >= gap_until[s];
+      GAPS, OWN: return now + 1 >= gap_until[s];
+      SKEW: return row == dl_sent && now + 1 >= gap_until[s];
       default: return 1'b0;
     endcase
+  endfunction
+
+  // both carriers take the same gaps for the first lockstep_rows samples
+  function automatic int own_gap(int row);
+    if (row < lockstep_rows) begin
+      return lockstep_gap[row];
+    end
+    return $urandom_range(33, 41);
   endfunction
 
   function automatic int next_gap(int s);
@@ -486,7 +506,10 @@ module pimc_tb;
     longint now;
     bit ul_fire;
     bit dl_fire [2];
+    bit pair_done;
     bit out_fire;
+    int gap;
+    int late;
     bit fire;
     int row;
     int latency;
@@ -607,10 +630,28 @@ module pimc_tb;
           last_progress = now;
         end
       end
+      pair_done = 1'b0;
       while (dl_sent < carrier_sent[0] && dl_sent < carrier_sent[1]) begin
         dl_first[dl_sent] = (carrier_first[0][dl_sent] > carrier_first[1][dl_sent])
                             ? carrier_first[0][dl_sent] : carrier_first[1][dl_sent];
         dl_sent++;
+        pair_done = 1'b1;
+      end
+
+      // carrier skew seen at the ports
+      if (source_valid[0] != source_valid[1]) begin
+        alone_cycles[source_valid[1]]++;
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (dl_fire[c] && !source_valid[1 - c]) begin
+          alone_moves[c]++;
+        end
+      end
+      if (carrier_sent[0] - carrier_sent[1] > carrier_lead) begin
+        carrier_lead = carrier_sent[0] - carrier_sent[1];
+      end
+      if (carrier_sent[1] - carrier_sent[0] > carrier_lead) begin
+        carrier_lead = carrier_sent[1] - carrier_sent[0];
       end
 
       // cleaned output
@@ -655,10 +696,20 @@ module pimc_tb;
       end
 
       // next presentations
+      if (pair_done && source_mode[0] == SKEW) begin
+        gap = next_gap(0);
+        late = $urandom_range(0, 1);
+        gap_until[0] = now + 1 + gap;
+        gap_until[1] = now + 1 + gap;
+        gap_until[late] += $urandom_range(1, 6);
+      end
       for (int s = 0; s < 3; s++) begin
         fire = (s == 2) ? ul_fire : (s == 1) ? dl_fire[1] : dl_fire[0];
         if (fire && source_mode[s] == GAPS) begin
           gap_until[s] = now + 1 + next_gap(s);
+        end
+        if (fire && source_mode[s] == OWN) begin
+          gap_until[s] = now + own_gap(source_row[s]);
         end
         if (!source_valid[s] || fire) begin
           if (may_present(s, now, source_next[s])) begin
@@ -1790,6 +1841,240 @@ module pimc_tb;
     check_taps("after the traffic");
   endtask
 
+  // carriers from their own masters, skewed against each other
+
+  task automatic test_carrier_skew();
+    load_case(case_name);
+    power_on();
+    apply_cfg();
+    wait_clear_done();
+    lockstep_rows = 100;
+    for (int k = 0; k < lockstep_rows; k++) begin
+      lockstep_gap[k] = $urandom_range(33, 41);
+    end
+
+    // both carriers in step, then each on its own schedule, against a
+    // saturating uplink
+    begin_traffic(SATURATE, rows);
+    source_mode[0] = OWN;
+    source_mode[1] = OWN;
+    wait_accepted(rows / 2);
+    $display("%s: own masters up to uplink %0d, carrier 0 alone for %0d cycles and %0d transfers, carrier 1 for %0d and %0d, lead up to %0d samples",
+             test_name, ul_sent, alone_cycles[0], alone_moves[0], alone_cycles[1], alone_moves[1], carrier_lead);
+    if (alone_moves[0] == 0 || alone_moves[1] == 0) begin
+      report("no carrier sample moved while the other carrier was not valid");
+    end
+
+    // pairs at random gaps, one carrier 1 to 6 cycles behind the other
+    source_mode[0] = SKEW;
+    source_mode[1] = SKEW;
+    gap_long = 60;
+    finish_case("after the traffic");
+    $display("%s: carrier 0 alone for %0d cycles and %0d transfers, carrier 1 for %0d and %0d, lead up to %0d samples",
+             test_name, alone_cycles[0], alone_moves[0], alone_cycles[1], alone_moves[1], carrier_lead);
+  endtask
+
+  // NCO phase writes that meet no pair between them
+
+  task automatic test_nco_loads();
+    int pair;
+    int pairs_before;
+    int matched;
+    int best;
+    int best_length;
+    int length;
+    load_case(case_name);
+    if (evt_count != 2 || evt_words[1][11:0] != NCO_PHASE || evt_words[4][11:0] != NCO_PHASE
+        || evt_words[3][31:0] != evt_words[0][31:0]) begin
+      abort("the NCO load run needs a case with two NCO_PHASE writes before one pair");
+    end
+    pair = int'(evt_words[0][31:0]);
+
+    // both writes of the configuration complete before the first pair
+    power_on();
+    apply_cfg();
+    wait_clear_done();
+
+    // at the latest downlink phase a pair starts its frame within a few
+    // cycles of its transfer, so two writes that complete between the
+    // transfers of pairs pair - 1 and pair meet no pair between them
+    sink_mode = READY;
+    begin_traffic(CARRIER, rows);
+    check_outputs = 1'b0;
+    start_late_downlink();
+    last_progress = cycle;
+    while (dl_sent < pair) begin
+      @(negedge clk);
+      wait_progress($sformatf("downlink pair %0d", pair - 1));
+    end
+    pairs_before = dl_sent;
+    reg_write(NCO_PHASE, evt_words[2][31:0]);
+    reg_write(NCO_PHASE, evt_words[5][31:0]);
+    if (pairs_before != pair || dl_sent != pair) begin
+      report($sformatf("NCO_PHASE writes issued after %0d pairs and done after %0d, not both after %0d",
+                       pairs_before, dl_sent, pair));
+    end
+    $display("%s: NCO_PHASE written %08h and %08h between the transfers of pairs %0d and %0d", test_name,
+             evt_words[2][31:0], evt_words[5][31:0], pair - 1, pair);
+    wait_outputs(rows);
+    wait_cycles(200);
+
+    // the outcome is that of the last value loaded by the next pair or the one after
+    matched = -1;
+    best = 0;
+    best_length = -1;
+    for (int c = 0; c < restart_count; c++) begin
+      length = 0;
+      while (length < rows && seen_out[length] === restart_out[c][length][31:0]) length++;
+      if (length == rows && matched < 0) begin
+        matched = c;
+      end
+      if (length > best_length) begin
+        best = c;
+        best_length = length;
+      end
+    end
+    if (matched < 0) begin
+      report($sformatf("no outcome matches: the nearest, with the last write loaded at pair %0d, differs from cleaned sample %0d (expected %08h, seen %08h)",
+                       restart_point[best], best_length, restart_out[best][best_length][31:0],
+                       seen_out[best_length]));
+      return;
+    end
+    $display("%s: outputs match the last write loaded at pair %0d", test_name, restart_point[matched]);
+    expect_out = restart_out[matched];
+    expect_upd = restart_upd[matched];
+    expect_taps = restart_taps[matched];
+    report_tap_windows("over the traffic");
+    check_taps("after the traffic");
+  endtask
+
+  // a finished tap readback across rst_n, and one that rst_n cuts
+
+  task automatic train_and_stop(int count);
+    begin_traffic(SATURATE, rows);
+    wait_accepted(count);
+    traffic_on = 1'b0;
+    wait_outputs(ul_sent);
+    wait_cycles(200);
+  endtask
+
+  task automatic test_tap_reset();
+    logic [31:0] tap_i;
+    logic [31:0] tap_q;
+    logic [31:0] again_i;
+    logic [31:0] again_q;
+    logic [31:0] status;
+    bit ok;
+    bit done;
+    int first;
+    load_case(case_name);
+    power_on();
+    apply_cfg();
+    wait_clear_done();
+
+    // a finished readback of a tap that is not zero, in a stall; it returns
+    // the tap after every update of the accepted samples
+    train_and_stop(300);
+    first = ul_sent;
+    read_tap(0, 0, tap_i, tap_q, ok);
+    if (tap_i == 0 && tap_q == 0) begin
+      report($sformatf("lane 0 tap 0 reads zero after %0d samples", first));
+    end
+    if (trace_sweeps > first + 2 && (tap_i !== extend23(trace_words[TRACE_WIDTH * (first + 3)])
+                                     || tap_q !== extend23(trace_words[TRACE_WIDTH * (first + 3) + 1]))) begin
+      report($sformatf("lane 0 tap 0 reads %08h %08h in a stall after %0d samples, sweep %0d reads %08h %08h",
+                       tap_i, tap_q, first, first + 2, extend23(trace_words[TRACE_WIDTH * (first + 3)]),
+                       extend23(trace_words[TRACE_WIDTH * (first + 3) + 1])));
+    end
+
+    // rst_n alone leaves the answer in place
+    pulse_rst_n(8);
+    wait_cycles(300);
+    reg_expect(TAP_STATUS, 32'h1, "after rst_n alone");
+    reg_expect(TAP_I, tap_i, "TAP_I after rst_n alone");
+    reg_expect(TAP_Q, tap_q, "TAP_Q after rst_n alone");
+    $display("%s: lane 0 tap 0 read %08h %08h before rst_n", test_name, tap_i, tap_q);
+
+    // train again, then rst_n from the cycle after the request is written
+    apply_cfg(1'b1);
+    wait_clear_done();
+    train_and_stop(300);
+    read_tap(0, 0, tap_i, tap_q, ok);
+    if (tap_i == 0 && tap_q == 0) begin
+      report("lane 0 tap 0 reads zero after the second training");
+    end
+    fork
+      axi.write(TAP_SEL, 32'h0, 4'hF, 0, done);
+      begin
+        do begin
+          @(posedge aclk);
+          @(negedge clk);
+        end while (!bvalid);
+        pulse_rst_n(8);
+      end
+    join
+    status = 32'h0;
+    for (int poll = 0; poll < 100 && !status[0]; poll++) begin
+      reg_read(TAP_STATUS, status);
+    end
+    if (!status[0]) begin
+      report("a readback pending when rst_n fell never completes");
+    end
+    reg_read(TAP_I, again_i);
+    reg_read(TAP_Q, again_q);
+    if (again_i != 0 || again_q != 0) begin
+      report($sformatf("a readback pending when rst_n fell reads %08h %08h, expected zero", again_i, again_q));
+    end
+    wait_cycles(300);
+    reg_expect(TAP_STATUS, 32'h1, "after the cut readback");
+    reg_expect(TAP_I, 32'h0, "TAP_I after the cut readback");
+    reg_expect(TAP_Q, 32'h0, "TAP_Q after the cut readback");
+  endtask
+
+  // a BAND write after the last bin of a block, before the next sample
+
+  task automatic test_band_late();
+    int stop;
+    logic [31:0] status;
+    load_case(case_name);
+    if (evt_count != 1 || evt_words[1][11:0] != BAND) begin
+      abort("the late band run needs a case with one BAND write in a stall");
+    end
+    stop = int'(evt_words[0][31:0]);
+    power_on();
+    apply_cfg();
+    wait_clear_done();
+
+    // every stream stops after the sample that carries the block's last bin
+    begin_traffic(SATURATE, stop);
+    wait_accepted(stop);
+    wait_outputs(stop);
+    while (cycle < ul_accept[stop - 1] + 60) begin
+      @(negedge clk);
+    end
+    $display("%s: BAND write of %08h issued %0d cycles after uplink %0d was accepted", test_name,
+             evt_words[2][31:0], cycle - ul_accept[stop - 1], stop - 1);
+    reg_write(BAND, evt_words[2][31:0]);
+    wait_cycles(500);
+    source_end = rows;
+    last_progress = cycle;
+
+    // the blocks on either side of the write decide from their own bands
+    wait_accepted(stop + 35);
+    reg_read(STATUS, status);
+    if (status[3:0] !== 4'd15) begin
+      report($sformatf("STATUS reads %08h after uplink %0d, step index 15 expected from the full band",
+                       status, ul_sent));
+    end
+    wait_accepted(stop + 100);
+    reg_read(STATUS, status);
+    if (status[3:0] !== 4'd0) begin
+      report($sformatf("STATUS reads %08h after uplink %0d, step index 0 expected from the empty band",
+                       status, ul_sent));
+    end
+    finish_case("after the traffic");
+  endtask
+
   // the register map
 
   function automatic logic [31:0] field_mask(logic [11:0] address);
@@ -2054,6 +2339,22 @@ module pimc_tb;
       "late_downlink": begin
         cycle_limit = 100000;
         test_late_downlink();
+      end
+      "carrier_skew": begin
+        cycle_limit = 250000;
+        test_carrier_skew();
+      end
+      "nco_loads": begin
+        cycle_limit = 40000;
+        test_nco_loads();
+      end
+      "tap_reset": begin
+        cycle_limit = 40000;
+        test_tap_reset();
+      end
+      "band_late": begin
+        cycle_limit = 40000;
+        test_band_late();
       end
       default: report($sformatf("unknown test %s", test_name));
     endcase
