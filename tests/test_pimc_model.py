@@ -209,6 +209,28 @@ class Datapath(unittest.TestCase):
         self.assertEqual(model.next_pair, 20)
         self.assertEqual(model.phase, (0x40000000 + 19 * 0x12345678) & pm.MASK32)
 
+    def test_last_phase_write_loads(self):
+        registers = pm.Registers()
+        model = pm.Pimc(4, registers)
+        for address, data in [(0x008, 0x01000000), (0x010, 0x02000000), (0x00C, 0x40000000),
+                              (0x00C, 0x20000000), (0x014, 0x60000000), (0x014, 0x10000000)]:
+            model.write(address, data)
+        model.bypass = False
+        pair = ((100, 200), (300, 400))
+        self.assertEqual(model.advance_nco(), (0, 0))
+        self.assertEqual((model.phase, model.phase3), (0x20000000, 0x10000000))
+        model.advance_nco()
+        self.assertEqual((model.phase, model.phase3), (0x21000000, 0x12000000))
+        model.write(0x00C, 0x50000000)
+        model.write(0x00C, 0x30000000)
+        model.pair(*pair)
+        self.assertEqual((model.phase, model.phase3), (0x30000000, 0x14000000))
+
+    def test_band_from_last_bin(self):
+        case = gen_cases.case_band_late()
+        model, cleaned, flags = gen_cases.run(case)
+        self.assertEqual(model.detector.decisions[2:4], [(15, False), (0, False)])
+
 
 if __name__ == "__main__":
     unittest.main()
