@@ -905,9 +905,11 @@ module pimc_tb;
       end
     end
     // a lane that does not exist reads zero
-    read_tap(3, 5, tap_i, tap_q, ok);
-    if (ok && (tap_i != 0 || tap_q != 0)) begin
-      report($sformatf("%s: lane 3 tap 5 reads %08h %08h, expected zero", where, tap_i, tap_q));
+    if (LANES < 4) begin
+      read_tap(3, 5, tap_i, tap_q, ok);
+      if (ok && (tap_i != 0 || tap_q != 0)) begin
+        report($sformatf("%s: lane 3 tap 5 reads %08h %08h, expected zero", where, tap_i, tap_q));
+      end
     end
     $display("%s: %s, %0d taps read back, %0d differ", test_name, where, LANES * TAPS, misses);
   endtask
@@ -1879,14 +1881,16 @@ module pimc_tb;
   task automatic test_nco_loads();
     int pair;
     int pairs_before;
+    logic [11:0] address;
     int matched;
     int best;
     int best_length;
     int length;
     load_case(case_name);
-    if (evt_count != 2 || evt_words[1][11:0] != NCO_PHASE || evt_words[4][11:0] != NCO_PHASE
+    address = evt_words[1][11:0];
+    if (evt_count != 2 || (address != NCO_PHASE && address != NCO3_PHASE) || evt_words[4][11:0] != address
         || evt_words[3][31:0] != evt_words[0][31:0]) begin
-      abort("the NCO load run needs a case with two NCO_PHASE writes before one pair");
+      abort("the NCO load run needs a case with two writes of one NCO phase register before one pair");
     end
     pair = int'(evt_words[0][31:0]);
 
@@ -1908,14 +1912,14 @@ module pimc_tb;
       wait_progress($sformatf("downlink pair %0d", pair - 1));
     end
     pairs_before = dl_sent;
-    reg_write(NCO_PHASE, evt_words[2][31:0]);
-    reg_write(NCO_PHASE, evt_words[5][31:0]);
+    reg_write(address, evt_words[2][31:0]);
+    reg_write(address, evt_words[5][31:0]);
     if (pairs_before != pair || dl_sent != pair) begin
-      report($sformatf("NCO_PHASE writes issued after %0d pairs and done after %0d, not both after %0d",
-                       pairs_before, dl_sent, pair));
+      report($sformatf("writes of %03h issued after %0d pairs and done after %0d, not both after %0d",
+                       address, pairs_before, dl_sent, pair));
     end
-    $display("%s: NCO_PHASE written %08h and %08h between the transfers of pairs %0d and %0d", test_name,
-             evt_words[2][31:0], evt_words[5][31:0], pair - 1, pair);
+    $display("%s: %03h written %08h and %08h between the transfers of pairs %0d and %0d", test_name,
+             address, evt_words[2][31:0], evt_words[5][31:0], pair - 1, pair);
     wait_outputs(rows);
     wait_cycles(200);
 
@@ -2272,17 +2276,21 @@ module pimc_tb;
     end
   end
 
-  task automatic run_cases();
-    string names [$];
+  function automatic void split_list(string text, ref string names [$]);
     int start;
     start = 0;
-    for (int i = 0; i <= case_name.len(); i++) begin
-      if (i == case_name.len() || case_name[i] == ",") begin
-        names.push_back(case_name.substr(start, i - 1));
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
         start = i + 1;
       end
     end
-    cycle_limit = 150000 * names.size();
+  endfunction
+
+  task automatic run_cases();
+    string names [$];
+    split_list(case_name, names);
+    cycle_limit = cycle + 150000 * names.size();
     foreach (names[i]) begin
       case_name = names[i];
       latency_on = 1'b0;
@@ -2290,29 +2298,42 @@ module pimc_tb;
     end
   endtask
 
-  initial begin : sequencer
-    int seed;
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("case=%s", case_name));
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
+  // the stimulus settings that a test may leave behind
+  task automatic clear_bench_state();
+    traffic_on = 1'b0;
+    check_outputs = 1'b0;
+    sink_mode = READY;
+    set_sources(SATURATE);
+    gap_long = 120;
+    lockstep_rows = 0;
+    latency_on = 1'b0;
+    latency_from = 0;
+    latency_max = 0;
+    latency_samples = 0;
+    idle_armed = 1'b0;
+    window_count = 0;
+    window_cycles = 0;
+    pipeline_checked = 0;
+    traffic_readbacks = 0;
+    carrier_lead = 0;
+    for (int c = 0; c < 2; c++) begin
+      alone_cycles[c] = 0;
+      alone_moves[c] = 0;
     end
-    if (case_name == "") begin
-      case_name = test_name;
-    end
-    @(negedge clk);
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload": begin
-        cycle_limit = 400000;
+        cycle_limit = cycle + 400000;
         test_workload();
       end
       "idle": begin
-        cycle_limit = 100000;
+        cycle_limit = cycle + 100000;
         test_idle();
       end
       "frozen": begin
-        cycle_limit = 150000;
+        cycle_limit = cycle + 150000;
         test_frozen();
       end
       "delay", "corner": begin
@@ -2321,43 +2342,77 @@ module pimc_tb;
         run_cases();
       end
       "stalls": begin
-        cycle_limit = 300000;
+        cycle_limit = cycle + 300000;
         test_stalls();
       end
       "resets": begin
-        cycle_limit = 200000;
+        cycle_limit = cycle + 200000;
         test_resets();
       end
       "modes": begin
-        cycle_limit = 200000;
+        cycle_limit = cycle + 200000;
         test_modes();
       end
       "regs": begin
-        cycle_limit = 100000;
+        cycle_limit = cycle + 100000;
         test_regs();
       end
       "late_downlink": begin
-        cycle_limit = 100000;
+        cycle_limit = cycle + 100000;
         test_late_downlink();
       end
       "carrier_skew": begin
-        cycle_limit = 250000;
+        cycle_limit = cycle + 250000;
         test_carrier_skew();
       end
       "nco_loads": begin
-        cycle_limit = 40000;
+        cycle_limit = cycle + 40000;
         test_nco_loads();
       end
       "tap_reset": begin
-        cycle_limit = 40000;
+        cycle_limit = cycle + 40000;
         test_tap_reset();
       end
       "band_late": begin
-        cycle_limit = 40000;
+        cycle_limit = cycle + 40000;
         test_band_late();
       end
       default: report($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // a list of tests (+test=resets,tap_reset +case=workload,workload) runs
+  // them one after another in one run, each from its own power-on and with
+  // the case at the same place in the list
+  initial begin : sequencer
+    int seed;
+    string tests [$];
+    string cases [$];
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    split_list(test_name, tests);
+    if (tests.size() > 1) begin
+      split_list(case_name, cases);
+    end
+    @(negedge clk);
+    if (tests.size() > 1 && cases.size() != tests.size()) begin
+      abort($sformatf("%0d tests and %0d cases", tests.size(), cases.size()));
+    end
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (tests.size() > 1) begin
+        case_name = cases[i];
+        clear_bench_state();
+      end
+      if (case_name == "") begin
+        case_name = test_name;
+      end
+      run_test();
+    end
     finish_run();
   end
 
