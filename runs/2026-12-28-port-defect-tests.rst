@@ -1,0 +1,125 @@
+Port tests: carrier handshakes, NCO phase loads, tap readback across rst_n, decision band
+=========================================================================================
+
+The testbench counted a downlink transfer only in a cycle in which both
+carriers were valid, and failed any run in which ``s_axis_dl0_tready`` and
+``s_axis_dl1_tready`` differed. A master that moves one carrier on its own
+handshake could therefore be neither driven nor judged. Each carrier source
+now advances on its own ``tvalid`` and ``tready``, its rows are checked
+carrier by carrier, and a pair counts once both carriers have moved its
+sample. The equal-tready check is gone, and the check of ``tready`` after
+``rst_n`` watches both carriers. With this change alone the twelve earlier
+runs pass on the RTL of cf591d3.
+
+Four runs were added, each against the model's expected outputs. The two
+new cases, ``nco_loads`` and ``band_late``, come from ``model/gen_cases.py``,
+and the generator stops unless the model decides step index 15 for block 2
+of ``band_late`` and 0 for block 3. ``python3 model/gen_cases.py --check``
+reports ``0 of 90 files differ``.
+
+==============================  ==========================================================================
+run                             stimulus and check
+==============================  ==========================================================================
+``carrier_skew`` (workload)     Saturating uplink. The carriers run in step for 100 pairs, then each takes a
+                                new sample 33 to 41 cycles after its own transfer up to uplink 1,500, then
+                                pairs come at random gaps with one carrier 1 to 6 cycles late. The run fails
+                                if no carrier ever moved while the other was not valid (1,995 and 2,012
+                                such transfers at seed 11).
+``nco_loads``                   ``NCO_INC`` 0 and two complete ``NCO_PHASE`` writes (0x40000000, then
+                                0x20000000) before ``CTRL`` 0 and the first pair. At the latest downlink
+                                phase of the carrier rate, two more writes (0x60000000, then 0x10000000)
+                                complete between the transfers of pairs 299 and 300. The outputs must match
+                                the value written last loaded by pair 300 or 301.
+``tap_reset`` (workload)        300 samples, streams stopped, lane 0 tap 0 read back (not zero, and equal to
+                                the tap after every update so far). ``rst_n`` low for 8 cycles with
+                                ``aresetn`` high, then after 300 cycles ``TAP_STATUS`` must read 1 and
+                                ``TAP_I``, ``TAP_Q`` the same values. After a second training, ``rst_n``
+                                falls in the cycle after ``BVALID`` of a ``TAP_SEL`` write, and that
+                                readback must complete with zero.
+``band_late``                   ``COH_THR[i]`` = 100 i, full band, ``CTRL`` 0, saturating load with a PIM
+                                channel. Every stream stops after uplink 254, which carries bin 63 of
+                                block 2, ``BAND`` is written 0x003F 60 cycles after its acceptance, and
+                                traffic resumes 500 cycles later. ``STATUS`` must show index 15 at uplink
+                                289 and 0 at uplink 354.
+==============================  ==========================================================================
+
+Each run was built with Verilator in the sign-off command's settings on a
+scratch copy holding the ``rtl/`` files of af45bf6, which has no
+``pimc_stream_carrier.sv``. Their first errors:
+
+==================  =====================================================================================  ==============
+run                 first error on the RTL of af45bf6                                                      RTL of cf591d3
+==================  =====================================================================================  ==============
+``carrier_skew``    ``cleaned sample 121: expected 00d40586, seen 031f0f4d (uplink 081009c1)``             pass
+``nco_loads``       ``no outcome matches: the nearest, with the last write loaded at pair 300, differs     pass
+                    from cleaned sample 41 (expected 0060ffe4, seen 0060ffe5)``
+``tap_reset``       ``TAP_I after rst_n alone: register 0c8 reads 00000000, expected fffbf2fc``            pass
+``band_late``       ``cleaned sample 261: expected ff780037, seen ff760039 (uplink 014f03d2)``             pass
+==================  =====================================================================================  ==============
+
+The ``nco_loads`` error at sample 41 comes from the writes before the first
+pair. A scratch case with a single write there fails on the writes during
+traffic alone, at ``cleaned sample 304 (expected ffbfffe8, seen ffb4ffe4)``,
+and passes on cf591d3. On the old RTL eight of the twelve earlier runs fail
+too (all but ``idle``, ``late_downlink``, ``modes`` on the modes case and
+``regs``), because their gap and carrier-rate phases now move the carriers
+in different cycles.
+
+The model self-check gained ``test_last_phase_write_loads`` (two writes of
+``NCO_PHASE`` and of ``NCO3_PHASE`` before one pair load the last) and
+``test_band_from_last_bin``. Both fail on a model that keeps the first write
+or takes an empty band at the decision. ``make check-model`` passes 21
+tests with ``workload_converges`` open as listed.
+
+Sign-off
+--------
+
+``signoff run signoff/pimc.toml --only lock,design,bench,mutants,coverage -j 3``
+at 401c9c4:
+
+==========  ======  =========================================================================
+check       result  figures
+==========  ======  =========================================================================
+lock        pass    2 of 2
+design      fail    ``fail bench/runs: 16 runs (at most 12)``
+bench       pass    16 runs, 10.6 s of simulation (``rtl_simulation_s``), 1.7 s of it the new runs
+coverage    pass    99.3% of lines, 98.2% of branches
+mutants     pass    30 of 30, and 19 of 20 in control logic
+==========  ======  =========================================================================
+
+The survivor is ``numerator_slot`` stuck at 1 in ``pimc_dtd``, the mutant
+that ``2026-12-26-mutant-92-proof`` proves equivalent, so no test can catch
+it.
+
+The design check fails because design.json lists sixteen runs and the
+sign-off command takes twelve. A run can now hold a list of tests
+(``+test=resets,tap_reset +case=workload,workload``), each from its own
+power-on. With the new tests joined to ``late_downlink``, ``modes`` on the
+modes case, ``resets`` and ``regs``, a scratch copy of design.json with
+twelve runs passes ``--only lock,design,bench`` (13.8 s of simulation at a
+higher machine load). design.json itself is unchanged.
+
+Not covered
+-----------
+
+The bench is built with three lanes, and sign-off lets no run override
+``N_LANES``, so lane 3 and ``NCO3_PHASE`` are not tested by the bench.
+Outside the repository, a scratch copy with ``N_LANES`` set to 4 in
+``rtl/pimc.sv``, the bench's lane count and ``ID`` set to match, a fourth
+lane in the generator's PIM channel and a case ``nco3_loads`` (``NCO3_INC``
+0, the same four writes to ``NCO3_PHASE``, carriers at -6 dBFS) ran the
+four tests, ``nco_loads`` on both cases, and ``workload``. All pass on the
+RTL of cf591d3 and all fail on that of af45bf6, ``nco3_loads`` first at
+``differs from cleaned sample 42 (expected f2b9f541, seen f2b9f542)``. The
+four-lane cases and settings are not committed, so this result is not
+repeatable from the repository.
+
+``tap_reset`` cuts one readback at one cycle offset. The zero answer that it
+checks is what the old RTL gave as well, so only the finished readback
+separates the two RTLs. A load of ``NCO_PHASE`` still pending when ``rst_n``
+falls is not tested, and the specification does not say whether ``rst_n``
+cancels it. ``band_late`` writes only ``BAND`` after a block's last bin,
+not ``AVG`` or the thresholds. The block's two-entry buffers hold one
+carrier at most two samples ahead of the other, which is the largest lead
+that ``carrier_skew`` reached. Gate-level simulation of the new runs was
+not run.
