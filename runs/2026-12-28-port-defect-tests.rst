@@ -75,21 +75,23 @@ Sign-off
 --------
 
 ``signoff run signoff/pimc.toml --only lock,design,bench,mutants,coverage -j 3``
-at 401c9c4:
+at 0f6e211:
 
 ==========  ======  =========================================================================
 check       result  figures
 ==========  ======  =========================================================================
 lock        pass    2 of 2
 design      fail    ``fail bench/runs: 16 runs (at most 12)``
-bench       pass    16 runs, 10.6 s of simulation (``rtl_simulation_s``), 1.7 s of it the new runs
+bench       pass    16 runs, 8.5 s of simulation (``rtl_simulation_s``), 1.3 s of it the new runs
 coverage    pass    99.3% of lines, 98.2% of branches
 mutants     pass    30 of 30, and 19 of 20 in control logic
 ==========  ======  =========================================================================
 
 The survivor is ``numerator_slot`` stuck at 1 in ``pimc_dtd``, the mutant
 that ``2026-12-26-mutant-92-proof`` proves equivalent, so no test can catch
-it.
+it. Among the lines that no run reaches is ``rtl/pimc_basis.sv`` line 142, a
+pair accepted while ``aresetn`` is low. No run checks that ``aresetn``
+cancels a pending NCO phase load.
 
 The design check fails because design.json lists sixteen runs and the
 sign-off command takes twelve. A run can now hold a list of tests
@@ -123,3 +125,14 @@ not ``AVG`` or the thresholds. The block's two-entry buffers hold one
 carrier at most two samples ahead of the other, which is the largest lead
 that ``carrier_skew`` reached. Gate-level simulation of the new runs was
 not run.
+
+A write of ``COH_THR`` in the stall after a block's last bin is where the
+model and the RTL disagree. The model compares with the
+thresholds in force at the last bin, and the RTL with those in force when
+it forms the decision in the following sample. A scratch case like
+``band_late`` with ``COH_THR[1]`` written 0x1FFFF in the stall (the model
+decides index 15 for block 2) fails on the RTL of cf591d3 from ``cleaned
+sample 261: expected ff780037, seen ff770037``. The interface description
+says only that the thresholds are read when they are used, so the bench
+has no case there. The RTL reads ``FREEZE_COH`` and ``FREEZE_POW`` at the
+same point, which was read in ``rtl/pimc_dtd.sv`` and not run.
