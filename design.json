@@ -73,15 +73,11 @@
       "+test=corner +case=corner,sum_wrap_positive,sum_wrap_negative",
       "+test=stalls +case=delay2 +seed=3",
       "+test=stalls +case=workload +seed=3",
-      "+test=resets +case=workload +seed=5",
+      "+test=resets,tap_reset +case=workload,workload +seed=5",
       "+test=modes +case=bypass",
-      "+test=modes +case=modes",
-      "+test=regs +seed=7",
-      "+test=late_downlink +case=bypass",
-      "+test=carrier_skew +case=workload +seed=11",
-      "+test=nco_loads +case=nco_loads",
-      "+test=tap_reset +case=workload +seed=13",
-      "+test=band_late +case=band_late"
+      "+test=modes,band_late +case=modes,band_late",
+      "+test=regs,carrier_skew +case=regs,workload +seed=7",
+      "+test=late_downlink,nco_loads +case=bypass,nco_loads"
     ],
     "timescale": "1ns/1ps"
   },
