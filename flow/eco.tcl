@@ -126,11 +126,53 @@ if {$step eq "repair"} {
             lappend slow_gates [list $inst [list $x $y] $worst]
         }
     }
+    # spare flops clocked ahead of the working registers
+    # A spare flop far from its gate's other registers gets a gate clone of
+    # its own in the tree stage. With one flop to drive, such a clone clocked
+    # its flop up to 11 ps ahead of the earliest working register at SS,
+    # which set the skew of clk. Each spare flop clocked ahead of every
+    # working register takes one clock buffer at its clock pin.
+    set spare_buffer_cell BUFx2_ASAP7_75t_SL
+    set earliest inf
+    set spare_arrivals {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set inst [get_cells -of_objects $pin]
+        if {[string match ICG* [get_property $inst ref_name]]} {
+            continue
+        }
+        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        set arrival ""
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+                set arrival [sta::time_sta_ui [$path arrival]]
+            }
+        }
+        $paths finish
+        if {$arrival eq ""} {
+            error "eco: no clk arrival at [get_full_name $pin]"
+        }
+        if {[string match spare_*_flop_* [get_full_name $inst]]} {
+            lappend spare_arrivals [list $pin $arrival]
+        } else {
+            set earliest [expr {min($earliest, $arrival)}]
+        }
+    }
+    set early_spares {}
+    foreach spare $spare_arrivals {
+        lassign $spare pin arrival
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$arrival < $earliest && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            lappend early_spares [list $pin $arrival]
+        }
+    }
+
     puts "eco pass $pass start: setup violations [sta::endpoint_violation_count max],\
         hold violations [sta::endpoint_violation_count min], slew violations $slews,\
-        capacitance violations $caps, clock gates over the slew bound [llength $slow_gates]"
+        capacitance violations $caps, clock gates over the slew bound [llength $slow_gates],\
+        spare flops clocked early [llength $early_spares]"
     if {$pass > $passes || ([sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
-        && $slews == 0 && $caps == 0 && ![llength $slow_gates])} {
+        && $slews == 0 && $caps == 0 && ![llength $slow_gates] && ![llength $early_spares])} {
         exit
     }
 
@@ -184,6 +226,21 @@ if {$step eq "repair"} {
         unset_case_analysis [get_ports scan_en]
         repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -max_utilization 72
         set_case_analysis 0 [get_ports scan_en]
+    }
+
+    set index 0
+    foreach spare $early_spares {
+        lassign $spare pin arrival
+        set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$flop getLocation] x y
+        set micron [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $spare_buffer_cell -load_pins $pin \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name spare_clock_buffer_${pass}_$index -net_name spare_clock_${pass}_$index
+        [[$flop findITerm CLK] getNet] setSigType CLOCK
+        puts [format "eco pass %d: %s clocked at %.1f ps against %.1f ps, buffered" $pass \
+            [get_full_name $pin] $arrival $earliest]
+        incr index
     }
 
     # The registers around a gate's median leave no gap for it, and
