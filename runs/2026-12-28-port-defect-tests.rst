@@ -99,7 +99,10 @@ sign-off command takes twelve. A run can hold a list of tests
 power-on, so the new tests are joined to ``late_downlink``, ``modes`` on the
 modes case, ``resets`` and ``regs`` (``carrier_skew`` then runs at seed 7).
 With those twelve runs in design.json, ``--only lock,design,bench`` passes
-(13.8 s of simulation).
+(13.8 s of simulation). At ``6349b9e``, ``--only
+lock,design,bench,mutants,coverage -j 4`` passes every check: 9.8 s of
+simulation, 99.3% of lines and 98.2% of branches, mutants 100% and 95% in
+control logic, with the same survivor.
 
 Not covered
 -----------

@@ -64,6 +64,19 @@ every figure at each corner, and `runs/runs.rst` lists every run.
 
 ## Status
 
+- Port-level repairs, on the 1.2 candidate's RTL (`cf591d3`): each
+  downlink carrier has its own two-entry buffer and registered `tready`,
+  so a sample moves on its own AXI4-Stream handshake; every `NCO_PHASE`
+  or `NCO3_PHASE` write leaves a load pending for the next pair, which
+  loads the value written last; `TAP_I` and `TAP_Q` are held on `aclk`,
+  so `rst_n` leaves a finished readback; the detector takes K and the
+  empty-band test from the band in force at a block's last bin. The bench
+  has a run for each (16 tests in 12 runs), each of which fails on the
+  RTL of `af45bf6` (`runs/2026-12-28-port-defect-tests.rst`);
+  `signoff run --only lock,design,bench,mutants,coverage` passes. The
+  specification, interface description and integration notes follow the
+  repairs. The layout of these RTL changes is a new run of the whole
+  flow; its figures are not yet in the table below.
 - Signed off: release 1.1, with frozen power as its one listed miss of the
   block's targets. It rebuilds from `a5cd8e3` by `make signoff` in a clean
   checkout of it, and release 1.0 from `364fe68` in the same way. Known
