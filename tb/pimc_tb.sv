@@ -1,6 +1,5 @@
-module pimc_tb;
+module pimc_tb #(parameter int LANES = 3);
 
-  localparam int LANES = 3;
   localparam int TAPS = 32;
   localparam int TAP_WORDS = 4 * LANES * TAPS;
   localparam int MAX_ROWS = 4096;
@@ -58,7 +57,7 @@ module pimc_tb;
   localparam logic [11:0] TAP_Q = 12'h0CC;
   localparam logic [11:0] TAP_STATUS = 12'h0D0;
   localparam logic [11:0] ID = 12'h0FC;
-  localparam logic [31:0] ID_VALUE = 32'h50494D03;
+  localparam logic [31:0] ID_VALUE = {24'h50494D, 8'(LANES)};
 
   // clocks and resets
 
@@ -196,6 +195,7 @@ module pimc_tb;
   int errors = 0;
   string test_name = "workload";
   string case_name = "";
+  string case_folder = "tests/cases";
 
   function automatic void report(string text);
     errors++;
@@ -261,7 +261,7 @@ module pimc_tb;
   task automatic load_case(string name);
     string stem;
     int count;
-    stem = {"tests/cases/", name};
+    stem = {case_folder, "/", name};
 
     foreach (in_words[i]) in_words[i] = EMPTY;
     foreach (out_words[i]) out_words[i] = EMPTY;
@@ -2161,9 +2161,6 @@ module pimc_tb;
     if (status[6:4] !== 3'b010) begin
       report($sformatf("STATUS reads %08h after reset, expected bypass active only", status));
     end
-    if (ID_VALUE[7:0] != 8'(LANES)) begin
-      report("lane count in ID differs from the bench's");
-    end
 
     // every field, with the address and data in every order; the
     // configuration that the datapath reads is left at its reset values
@@ -2245,9 +2242,11 @@ module pimc_tb;
     if (ok && (data != 0 || value != 0)) begin
       report("tap readback after reset is not zero");
     end
-    read_tap(3, 0, data, value, ok);
-    if (ok && (data != 0 || value != 0)) begin
-      report("readback of lane 3 is not zero");
+    if (LANES < 4) begin
+      read_tap(3, 0, data, value, ok);
+      if (ok && (data != 0 || value != 0)) begin
+        report("readback of lane 3 is not zero");
+      end
     end
 
     // aresetn returns every register to its reset value
@@ -2391,6 +2390,7 @@ module pimc_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("case_folder=%s", case_folder));
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
