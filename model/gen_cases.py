@@ -113,7 +113,8 @@ def register(name, value):
     return (REGISTER_NAMES[name], value)
 
 
-def pim_case(seed, count, writes, level=-12, pim_gains=(1.2, 0.4, 0.3), wanted=-55, floor=-70,
+# pim_gains holds a gain for lane 3 too, which only a four-lane build uses
+def pim_case(seed, count, writes, level=-12, pim_gains=(1.2, 0.4, 0.3, 0.3), wanted=-55, floor=-70,
              muted=None):
     """Two carriers, a synthetic PIM channel into the uplink, a wanted signal and noise."""
     rng = random.Random(seed)
@@ -124,7 +125,7 @@ def pim_case(seed, count, writes, level=-12, pim_gains=(1.2, 0.4, 0.3), wanted=-
             c0[n] = (0, 0)
             c1[n] = (0, 0)
     pairs = list(zip(c0, c1))
-    taps = channel_taps(rng, pim_gains)
+    taps = channel_taps(rng, pim_gains[:N_LANES])
     pim = pim_channel(basis_stream(pairs, writes), taps)
     other = add(qam_signal(rng, count, dbfs(wanted), cutoff=0.1), noise(rng, count, dbfs(floor)))
     uplinks = add(pim, other)
@@ -146,14 +147,14 @@ def workload_writes():
 # the uplink near full scale too, so that every lane's operands use most of
 # their bits
 def full_load_case(seed, writes):
-    return pim_case(seed, 3000, writes, level=-6, pim_gains=(0.86, 0.6, 1.0))
+    return pim_case(seed, 3000, writes, level=-6, pim_gains=(0.86, 0.6, 1.0, 0.5))
 
 
 def case_workload():
     writes = workload_writes()
     pairs, uplinks, parts = full_load_case(11, writes)
     return {"writes": writes, "pairs": pairs, "uplinks": uplinks, "parts": parts, "trace": True,
-            "what": "two carriers at full scale, 3-lane PIM channel at D = 20, wanted signal and noise"}
+            "what": f"two carriers at full scale, {N_LANES}-lane PIM channel at D = 20, wanted signal and noise"}
 
 
 def case_idle():
@@ -339,6 +340,22 @@ def case_nco_loads():
                     "and 0x60000000 then 0x10000000 inside one pair period"}
 
 
+# The same writes to the phase of lane 3, whose own NCO a four-lane build
+# alone has. Lanes 0 to 2 keep a running NCO, and lane 3 carries a channel
+# as strong as lane 2, so that its phase shows in the cleaned samples.
+def case_nco3_loads():
+    writes = [register("NCO_INC", 0x0C4A5F13), register("NCO3_INC", 0), register("NCO3_PHASE", 0x40000000),
+              register("NCO3_PHASE", 0x20000000), register("CTRL", 0), register("DELAY", 20),
+              register("BAND", 0x3802)]
+    pairs, uplinks, parts = pim_case(22, 420, writes, level=-6, pim_gains=(0.86, 0.6, 1.0, 1.0))
+    late = [(NCO_WRITE_PAIR, REGISTER_NAMES["NCO3_PHASE"], 0x60000000),
+            (NCO_WRITE_PAIR, REGISTER_NAMES["NCO3_PHASE"], 0x10000000)]
+    return {"writes": writes, "pairs": pairs, "uplinks": uplinks, "parts": parts,
+            "late_writes": late, "load_window": NCO_LOAD_WINDOW,
+            "what": "four lanes, NCO3_INC 0, NCO3_PHASE written 0x40000000 then 0x20000000 before the "
+                    "first pair, and 0x60000000 then 0x10000000 inside one pair period"}
+
+
 # With u0 = 0, uplink sample 254 carries bin 63, the last bin of block 2. The
 # streams stop after it and BAND is written empty in the stall, so block 2
 # keeps the full band (step index 15 under COH_THR[i] = 100 i) and block 3
@@ -378,6 +395,11 @@ CASES = {
     "sum_wrap_negative": case_sum_wrap_negative,
     "nco_loads": case_nco_loads,
     "band_late": case_band_late,
+}
+
+# cases that need lane 3, written only with --lanes 4
+FOUR_LANE_CASES = {
+    "nco3_loads": case_nco3_loads,
 }
 
 
@@ -568,7 +590,7 @@ def level_db(samples):
 
 
 def generate(name, folder):
-    case = CASES[name]()
+    case = {**CASES, **FOUR_LANE_CASES}[name]()
     write_cfg(folder / f"{name}.cfg", name, case)
     write_in(folder / f"{name}.in", name, case)
     if "changes" in case:
@@ -631,12 +653,24 @@ def generate_load_window(name, folder, case):
 
 
 def main(argv=None):
+    global N_LANES
     parser = argparse.ArgumentParser(description="write the test vectors")
     parser.add_argument("names", nargs="*", default=list(CASES))
     parser.add_argument("--folder", type=Path, default=CASES_DIR)
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and compare with --folder")
+    parser.add_argument("--lanes", type=int, choices=(3, 4), default=3,
+                        help="lane count of the build that the cases are for")
     args = parser.parse_args(argv)
+
+    # the committed cases are those of the three-lane build
+    N_LANES = args.lanes
+    if N_LANES != 3 and args.folder.resolve() == CASES_DIR.resolve():
+        parser.error(f"{N_LANES}-lane cases go to a folder of their own, not {CASES_DIR}")
+    unknown = [name for name in args.names if name not in CASES
+               and not (name in FOUR_LANE_CASES and N_LANES == 4)]
+    if unknown:
+        parser.error(f"no case {' '.join(unknown)} for {N_LANES} lanes")
 
     target = args.folder
     if args.check:
