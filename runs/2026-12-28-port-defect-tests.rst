@@ -101,20 +101,70 @@ modes case, ``resets`` and ``regs`` (``carrier_skew`` then runs at seed 7).
 With those twelve runs in design.json, ``--only lock,design,bench`` passes
 (13.8 s of simulation).
 
+Four lanes
+----------
+
+Sign-off builds the bench with three lanes and refuses a bench that sets a
+parameter of the design (``fail bench/parameters: 1 overrides of the
+design's parameters: tb/pimc_tb.sv:132 pimc #``, tried at 6349b9e). A
+netlist's ``pimc`` has no ``N_LANES`` either, so a bench that passed one on
+could not be built on a netlist. The testbench therefore takes its own lane
+count as a parameter (``LANES``, default 3), from which the tap words, the
+``ID`` value and the readback loops follow, and reads its cases from
+``+case_folder`` (default ``tests/cases``). The design's lane count is set
+in a copy of ``rtl/pimc.sv`` whose ``N_LANES`` defaults to 4, made at run
+time. The ``regs`` run reads ``ID`` as 0x50494D04 there, which holds the
+copy and the bench to the same count, and every run but ``tap_reset`` and
+``regs`` reads back all 128 taps. With the parameter at its default,
+``signoff run signoff/pimc.toml --only lock,design,bench -j 2`` passes 16
+of 16 bench items.
+
+``python3 model/gen_cases.py --lanes 4 --folder DIR`` writes four-lane
+cases to any folder but ``tests/cases``. Their PIM channel gives lane 3 a
+gain of 0.3 (0.5 in the full-load cases). A three-lane channel draws the
+same random taps as before, so the committed cases stay as they are
+(``--check`` reports ``0 of 90 files differ``). The case ``nco3_loads`` exists only there. It makes the
+four writes of ``nco_loads`` to ``NCO3_PHASE``, with ``NCO3_INC`` 0,
+``NCO_INC`` 0x0C4A5F13, carriers at -6 dBFS and lane 3 at the gain of lane
+2.
+
+``python3 scripts/four_lanes.py`` runs outside CI and sign-off. It writes
+the cases ``workload``, ``nco_loads``, ``nco3_loads`` and ``band_late`` to
+``build/pimc/four_lanes/cases``, builds the bench with Verilator
+(``--binary --timing``, 3 jobs, ``-GLANES=4``) and fails unless every run
+ends with ``BENCH PASS``. ``--rtl-commit REV`` builds from ``rtl/`` of
+another commit. On the RTL of 6349b9e, which is that of cf591d3, it ends
+with ``PASS four_lanes: 7 of 7 runs on rtl/ end with BENCH PASS``. With
+``--rtl-commit af45bf6`` it ends with ``FAIL four_lanes: 6 of 7 runs on
+rtl/ of af45bf6 did not end with BENCH PASS``:
+
+===============================  ===========================================================================  =========
+run                              first error on the RTL of af45bf6                                            6349b9e
+===============================  ===========================================================================  =========
+``nco_loads`` on ``nco3_loads``  ``no outcome matches: the nearest, with the last write loaded at pair        pass
+                                 300, differs from cleaned sample 42 (expected f2b9f541, seen f2b9f542)``
+``nco_loads`` on ``nco_loads``   ``... differs from cleaned sample 37 (expected 00e106d5, seen 00e106d6)``    pass
+``carrier_skew`` (seed 7)        ``cleaned sample 121: expected 043b05a3, seen f64f0d4c (uplink 08bf0843)``   pass
+``tap_reset`` (seed 5)           ``TAP_I after rst_n alone: register 0c8 reads 00000000, expected fffc7f3f``  pass
+``band_late``                    ``cleaned sample 261: expected ff7c0039, seen ff7b003b (uplink 015403d0)``   pass
+``workload``                     ``uplink sample 766: 36 cycles from first presentation to output``           pass
+``regs``                         none                                                                         pass
+===============================  ===========================================================================  =========
+
+Sample 42 lies before pair 300, so the ``nco3_loads`` error comes from the
+writes before the first pair, as at three lanes. Whether the old RTL also
+loads a ``NCO3_PHASE`` write made during traffic wrongly is not shown. The
+``regs`` run passes on both RTLs.
+
 Not covered
 -----------
 
-The bench is built with three lanes, and sign-off lets no run override
-``N_LANES``, so lane 3 and ``NCO3_PHASE`` are not tested by the bench.
-Outside the repository, a scratch copy with ``N_LANES`` set to 4 in
-``rtl/pimc.sv``, the bench's lane count and ``ID`` set to match, a fourth
-lane in the generator's PIM channel and a case ``nco3_loads`` (``NCO3_INC``
-0, the same four writes to ``NCO3_PHASE``, carriers at -6 dBFS) ran the
-four tests, ``nco_loads`` on both cases, and ``workload``. All pass on the
-RTL of cf591d3 and all fail on that of af45bf6, ``nco3_loads`` first at
-``differs from cleaned sample 42 (expected f2b9f541, seen f2b9f542)``. The
-four-lane cases and settings are not committed, so this result is not
-repeatable from the repository.
+Sign-off and CI still build the bench with three lanes, so lane 3 and
+``NCO3_PHASE`` are tested only when ``scripts/four_lanes.py`` is run by
+hand. ``stalls``, ``resets``, ``modes``, ``idle``, ``frozen``,
+``late_downlink``, ``delay`` and ``corner``, with the lane-sum wrap cases,
+were not run at four lanes, and the four-lane build has had no coverage,
+mutant or gate-level run.
 
 ``tap_reset`` cuts one readback at one cycle offset. The zero answer that it
 checks is what the old RTL gave as well, so only the finished readback
