@@ -72,7 +72,8 @@ every figure at each corner, and `runs/runs.rst` lists every run.
   so `rst_n` leaves a finished readback; the detector takes K and the
   empty-band test from the band in force at a block's last bin. The bench
   has a run for each (16 tests in 12 runs), each of which fails on the
-  RTL of `af45bf6` (`runs/2026-12-28-port-defect-tests.rst`);
+  RTL of `af45bf6`, and `scripts/four_lanes.py` runs them on a four-lane
+  build, `NCO3_PHASE` included (`runs/2026-12-28-port-defect-tests.rst`);
   `signoff run --only lock,design,bench,mutants,coverage` passes. The
   specification, interface description and integration notes follow the
   repairs. The layout of these RTL changes is a new run of the whole
@@ -140,6 +141,7 @@ signoff` from an empty build folder takes about 5 hours.
 | `make check-cancel`, `make check-cancel-fails` | the cancel unit alone against the specification's estimate over the lanes' legal sums, and its refusal of the 1.1 unit (which needs that commit in the clone) |
 | `make check-spares`, `make check-spares-fails` | spare cells by kind and the largest distance from a row site to each kind, and the refusal of a layout with an island removed |
 | `make check-model`, `make check-model-fails` | the model self-check as `make ci` runs it, with tests listed in `signoff/pending` as expected failures |
+| `python3 scripts/four_lanes.py [--rtl-commit REV]` | the port tests, the workload and the register test on a four-lane build, with four-lane cases generated into `build/pimc/four_lanes/`, outside CI; `--rtl-commit af45bf6` shows it failing on the RTL before the port-level repairs |
 | `make proof-mutant92`, `make proof-mutant92-fails` | the equivalence proof of control mutant 92 (SymbiYosys, smtbmc with Z3, from the zero start), outside CI |
 | `python3 model/filter_precision.py T B` | the open-loop check of filter operands rounded by `T` and `B` bits against the exact arithmetic, over every case |
 
