@@ -166,4 +166,4 @@ remaining Debian packages.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | analysis and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, targets of the own checks, pending items |
-| `runs/` | run table, run records, report excerpts, layout pictures |
+| `runs/` | run table, run records, report excerpts, layout pictures, and the patches of trials that were not taken, each outside the build and CI: `2026-12-27-filter-trial-*.patch` apply at `525e6a9`, `2026-12-27-synthesis-buffers-trial.patch` and `2026-12-28-band-density.patch` at `5481b66` |
