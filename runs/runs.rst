@@ -90,6 +90,10 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-28  5481b66     sign-off   +11.6      0            +3.8   0         0      18,248       2026-12-28-respin-candidate
 12-28  5481b66     placement  0.0        0            --     0 (GR)    --     17,815       2026-12-28-band-density
 12-28  5481b66     cts        +26.0      0            +7.6   --        --     18,224       2026-12-28-band-density
+12-28  9c4ff62     placement  0.0        0            --     0 (GR)    --     17,726       2026-12-28-port-repair-layout
+12-28  9c4ff62     cts        +26.8      0            +8.0   --        --     --           2026-12-28-port-repair-layout
+12-28  9c4ff62     route      +5.2       0            +6.1   0         0      18,149       2026-12-28-port-repair-layout
+12-28  6349b9e     eco        -0.6       --           +5.0   --        0      --           2026-12-28-port-repair-layout
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -158,3 +162,7 @@ in copies of the repository with ``flow/place.tcl`` patched, not taken.
 The rows of 12-28 at ``5481b66`` are the 1.2 candidate build from the tree
 on (its placement is the row of ``635e859``), and the trial of lane bands
 at 70% density, in a clone with ``flow/floorplan.tcl`` patched.
+The rows of ``9c4ff62`` and ``6349b9e`` are the layout of the port-level
+repairs (the synthesis of ``9c4ff62``, the ECO stage of ``6349b9e``); its
+ECO row is the extracted start of the second pass, whose setup repair
+stopped with signal 11, so the stage has no result.

@@ -77,7 +77,21 @@ every figure at each corner, and `runs/runs.rst` lists every run.
   `signoff run --only lock,design,bench,mutants,coverage` passes. The
   specification, interface description and integration notes follow the
   repairs. The layout of these RTL changes is a new run of the whole
-  flow; its figures are not yet in the table below.
+  flow, and it is not finished, so no figure in the table below is of
+  this RTL: the run reached the second ECO pass with setup 0.6 ps short on
+  two endpoints (extracted, SS), hold +5.0 ps and `clk` skew 60.3 ps over
+  the working registers before the pass, and there the setup repair
+  stopped with signal 11 in a cell swap, the crash that `flow/eco.tcl`
+  records for 1.1 (`runs/2026-12-28-port-repair-layout.rst`). Frozen
+  power at its tree was 75.6%. The ECO stage now buffers the clock of any
+  spare flop clocked ahead of every working register, which took 14.5 ps
+  off that run's routed `clk` skew.
+- Open from the port-level work: the model compares the coherence and
+  freeze thresholds in force at a block's last bin, the RTL those in
+  force when it forms the decision in the next sample, so a `COH_THR`,
+  `FREEZE_COH` or `FREEZE_POW` write between the two gives different
+  decisions; no bench case writes there
+  (`runs/2026-12-28-port-defect-tests.rst`).
 - Signed off: release 1.1, with frozen power as its one listed miss of the
   block's targets. It rebuilds from `a5cd8e3` by `make signoff` in a clean
   checkout of it, and release 1.0 from `364fe68` in the same way. Known
