@@ -84,8 +84,9 @@ every figure at each corner, and `runs/runs.rst` lists every run.
   stopped with signal 11 in a cell swap, the crash that `flow/eco.tcl`
   records for 1.1 (`runs/2026-12-28-port-repair-layout.rst`). Frozen
   power at its tree was 75.6%. The ECO stage now buffers the clock of any
-  spare flop clocked ahead of every working register, which took 14.5 ps
-  off that run's routed `clk` skew.
+  spare flop clocked ahead of every working register: in that run such
+  flops set the routed `clk` skew (74.8 ps, against 60.3 ps over the
+  working registers).
 - Open from the port-level work: the model compares the coherence and
   freeze thresholds in force at a block's last bin, the RTL those in
   force when it forms the decision in the next sample, so a `COH_THR`,
