@@ -22,9 +22,13 @@ if {$step eq "passes"} {
         set spef $reports/eco_[expr {$pass - 1}].spef
         session [list EXTRACT_DB=$db EXTRACT_SPEF=$spef] $flow/extract.tcl
         set placed $out/eco_${pass}_placed.odb
-        file delete -force $placed
+        file delete -force $placed $out/eco_$pass.odb
         session [list ECO_STEP=repair ECO_PASS=$pass ECO_DB=$db ECO_SPEF=$spef] $flow/eco.tcl
         if {![file exists $placed]} {
+            if {[file exists $out/eco_$pass.odb]} {
+                set db $out/eco_$pass.odb
+                continue
+            }
             break
         }
 
@@ -56,6 +60,106 @@ if {$step eq "passes"} {
 # guides come from an incremental global route.
 if {$step eq "repair"} {
     set pass $::env(ECO_PASS)
+    # gates swapped to SLVT in this pass, with their masters before the swap
+    array set ::vt_swapped {}
+
+    # a cell's master, place and orientation, with a Vt-swapped gate under
+    # its master before the swap, since the swap changes neither its place
+    # nor its wires
+    proc placed_key {inst} {
+        set master [[$inst getMaster] getName]
+        if {[info exists ::vt_swapped([$inst getName])]} {
+            set master $::vt_swapped([$inst getName])
+        }
+        list $master [$inst getLocation] [$inst getOrient]
+    }
+
+    # setup repair by Vt swaps
+    # Each round takes the worst path to each of up to 200 endpoints under
+    # the margin and swaps its gate of largest stage delay that is LVT or
+    # RVT to SLVT. Registers, clock gates, latches and the dont_touch spares
+    # are left, and so is a gate through which a hold path has less than the
+    # hold margin. The margin is small, since the swaps leave every net's
+    # extracted parasitics in place: on earlier layouts the ECO stage's
+    # setup figure was sign-off's to the tenth of a ps.
+    proc swap_vt_for_setup {pass} {
+        set setup_margin_ps 2.0
+        set hold_margin_ps 10.0
+        set db [ord::get_db]
+        set block [ord::get_db_block]
+        set skipped {}
+        for {set round 1} {$round <= 200} {incr round} {
+            set swaps 0
+            set ends [find_timing_paths -path_delay max -slack_max $setup_margin_ps \
+                -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+            if {![llength $ends]} {
+                break
+            }
+            # Each path is copied out before any other query: reading a pin's
+            # hold slack while walking the paths found stopped the session
+            # with signal 11 at the next path.
+            set copies {}
+            foreach end $ends {
+                set points {}
+                foreach point [get_property $end points] {
+                    lappend points [get_property $point pin] [get_property $point arrival]
+                }
+                lappend copies [list [get_property $end slack] \
+                    [get_full_name [get_property $end endpoint]] $points]
+            }
+            foreach copy $copies {
+                lassign $copy slack endpoint points
+                set best ""
+                set best_delay -1.0
+                set previous ""
+                foreach {pin arrival} $points {
+                    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                        set cell [get_cells -of_objects $pin]
+                        set inst [sta::sta_to_db_inst $cell]
+                        set master [[$inst getMaster] getName]
+                        set delay [expr {$arrival - $previous}]
+                        if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt]
+                            && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} $base]
+                            && ![$inst isDoNotTouch]
+                            && [$db findMaster ${base}_ASAP7_75t_SL] ne "NULL"
+                            && [lsearch $skipped [$inst getName]] < 0
+                            && $delay > $best_delay} {
+                            set hold [get_property $pin slack_min]
+                            if {$hold ne "INF" && $hold < $hold_margin_ps} {
+                                lappend skipped [$inst getName]
+                            } else {
+                                set best $inst
+                                set best_cell $cell
+                                set best_delay $delay
+                            }
+                        }
+                    }
+                    set previous $arrival
+                }
+                if {$best ne "" && ![info exists chosen([$best getName])]} {
+                    set chosen([$best getName]) [list $best $best_cell $best_delay $slack $endpoint]
+                }
+            }
+            # the paths found are stale once a gate is swapped, so the round's
+            # swaps follow its search
+            foreach name [lsort [array names chosen]] {
+                lassign $chosen($name) inst cell delay slack endpoint
+                set from [[$inst getMaster] getName]
+                regexp {^(.*)_ASAP7_75t_(L|R)$} $from -> base vt
+                replace_cell $cell ${base}_ASAP7_75t_SL
+                set ::vt_swapped($name) $from
+                incr swaps
+                puts [format "eco pass %d: %s %s to SLVT, %.1f ps of stage delay, slack %.1f ps at %s" \
+                    $pass $name $from $delay $slack $endpoint]
+            }
+            array unset chosen
+            if {!$swaps} {
+                break
+            }
+        }
+        puts [format "eco pass %d: %d gates swapped to SLVT, worst setup slack %.1f ps" $pass \
+            [array size ::vt_swapped] [sta::worst_slack -max]]
+    }
     read_db $::env(ECO_DB)
     source $flow/corners.tcl
     set ::clock_tree_built 1
@@ -214,11 +318,17 @@ if {$step eq "repair"} {
         repair_design -slew_margin 15 -cap_margin 10
         set_case_analysis 0 [get_ports scan_en]
     }
+    # Setup is repaired by Vt swaps of the worst paths' gates, not by
+    # repair_timing: on the second pass's database of the port-repair
+    # layout, repair_timing -setup stopped with signal 11 in its first cell
+    # swap (grt::GlobalRouter::addDirtyNet under dbInst::swapMaster) with
+    # the move sequences "vt_swap,sizeup,buffer" and "sizeup,buffer" alike,
+    # and with every net's guides cleared, while replace_cell in the same
+    # session swapped a gate cleanly. A gate's L, R and SL layouts differ
+    # only in the Vt implant, so a swap keeps its pins, wires and extracted
+    # parasitics, and a swapped gate needs no new route.
     if {$setup_violated} {
-        unset_dont_use *_ASAP7_75t_SL
-        set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
-        repair_timing -setup -sequence "vt_swap,sizeup,buffer" -max_passes 10000 \
-            -setup_margin 15 -max_utilization 72
+        swap_vt_for_setup $pass
     }
     if {$hold_violated} {
         set_dont_use *_ASAP7_75t_SL
@@ -279,8 +389,7 @@ if {$step eq "repair"} {
                 set near 1
             }
         }
-        if {!$near && [info exists placed($name)]
-            && $placed($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {!$near && [info exists placed($name)] && $placed($name) eq [placed_key $inst]
             && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend kept $inst
@@ -323,8 +432,7 @@ if {$step eq "repair"} {
     array set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[info exists placed($name)]
-            && $placed($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        if {[info exists placed($name)] && $placed($name) eq [placed_key $inst]} {
             continue
         }
         incr changed
@@ -354,12 +462,17 @@ if {$step eq "repair"} {
             incr destroyed
         }
     }
-    puts "eco pass $pass: $changed cells new, resized or moved, [array size touched] nets touched,\
-        $destroyed wires destroyed"
+    puts "eco pass $pass: $changed cells new, resized or moved, [array size ::vt_swapped] gates\
+        swapped to SLVT, [array size touched] nets touched, $destroyed wires destroyed"
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     report_tns -digits 1
     if {$changed == 0 && [array size touched] == 0} {
+        # Vt swaps alone need no route session
+        if {[array size ::vt_swapped]} {
+            global_connect
+            write_db $out/eco_$pass.odb
+        }
         exit
     }
     write_db $out/eco_${pass}_placed.odb
