@@ -72,8 +72,9 @@ route               global route with no overflow; setup +5.2 ps and hold +6.1 p
 ECO pass 1          extracted: setup +0.2 ps, hold +5.0 ps, 12 slew violations, one
                     clock gate over the slew bound; seven spare flops buffered, one
                     gate resized (ICGx6p67DC to ICGx8DC), 63 cells new, resized or
-                    moved; the first route stopped on DRT-1231 at
-                    ``u_filter/u_sweep/dtd_y[8]`` (SI), the second routed clean
+                    moved; the first two routes stopped on DRT-1231, at the SI
+                    pins of ``u_filter/u_sweep/dtd_y[8]`` and
+                    ``u_filter/u_sweep/pair[1][53]``, the third routed clean
 ECO pass 2          extracted: setup -0.6 ps on 2 endpoints, hold +5.0 ps, no slew or
                     spare-flop item; ``repair_timing -setup`` stopped with signal 11
                     in ``grt::GlobalRouter::addDirtyNet`` under
@@ -85,14 +86,111 @@ fill, sign-off      not run
 The crash is the one that ``flow/eco.tcl`` already records for a setup
 repair on the 1.1 layout (signal 11 in ``addDirtyNet`` during a cell
 swap). There it came with setup met; here setup is 0.6 ps short on two
-endpoints after the first pass. Not tried for lack of time: a setup repair
-in the second pass without the Vt swap move, or a pass that resizes only
-the two endpoints' drivers.
+endpoints after the first pass.
+
+The crash and the setup repair by Vt swaps
+------------------------------------------
+
+Four OpenROAD sessions on the first pass's database (``eco_1.odb`` with
+its extracted SPEF, outside the repository) read the cause. Setup reads
+-0.59 ps in each.
+
+- ``repair_timing -setup -sequence "vt_swap,sizeup,buffer"``: signal 11 in
+  its first move, as in the build.
+- ``-sequence "sizeup,buffer"``: signal 11 in its first move, under
+  ``rsz::SizeUpMove::doMove``, the same ``addDirtyNet`` frame.
+- every net's guides cleared first (117,136 nets): signal 11, the same.
+- ``replace_cell`` of one gate on the worst path (XOR2x2, LVT to SLVT):
+  done, setup -0.35 ps. A ``repair_timing`` after it stopped with
+  EST-0104 (inconsistent parasitics state).
+
+So the crash comes with ``repair_timing`` itself, whatever its moves, and
+not with a cell swap as such. The worst path has no cell with an
+unconnected pin; 1,008 instances have one, all of them spares.
+
+The ECO stage (``56bfb8b``) now repairs setup by its own Vt swaps. In
+each round it takes the worst path to each endpoint under a 2 ps margin,
+and on each path it swaps the LVT or RVT gate with the largest stage delay
+to SLVT. It leaves registers, clock gates, latches, dont_touch spares, and
+gates through which a hold path has under 10 ps. A gate's L, R and SL
+layouts differ only in the Vt implant (their LEF macros are the same but
+for the implant layer), so a swap keeps its pins, its wires and the
+extracted parasitics of its nets. A pass whose only change is swaps
+writes its database without a route session. Two faults were met while
+writing it, each of which stopped the session with signal 11:
+
+- a PathEnd property read after another timing query;
+- the ``pin`` property of a PathEnd.
+
+The stage therefore copies each path out before it reads hold slacks.
+
+ECO and sign-off at 56bfb8b
+---------------------------
+
+The same clone moved to ``56bfb8b``, and ``make signoff
+SIGNOFF_FLAGS=--record`` ran again from 03:53 with a new empty ``HOME``.
+Synthesis to the route kept their databases, since their inputs' content
+was unchanged. The ECO stage ran from the routed database.
+
+==================  ===================================================================
+stage               result
+==================  ===================================================================
+ECO pass 1          as in the first run, line for line: setup +0.2 ps, 12 slews, seven
+                    spare flops buffered, one gate resized; the first two routes stopped
+                    on DRT-1231 at the same two SI pins, and the third routed clean
+                    (03:53 to 06:00)
+ECO pass 2          setup -0.6 ps on 2 endpoints; one slew repaired by resizing; three
+                    gates swapped to SLVT (NAND2x1 and BUFx2 LVT, XNOR2x2 RVT), setup
+                    +2.0 ps, hold +5.0 ps; the clock gate
+                    ``u_regs/u_fields_gate.u_icg_clone26`` stepped from ICGx5 to
+                    ICGx6p67DC (62.0 ps at its registers), moved 3.8 um in
+                    legalization; 9 nets routed again, clean
+ECO pass 3          extracted: setup +2.0 ps, hold +5.0 ps, no slew, gate or spare
+                    item, so the stage ended after 2 passes (06:51); 18,155 um2, 55%
+fill                74,142 decap cells (12,248.9 um2), 69,739 fillers
+sign-off            SIGNOFF PASS, 28 checks passed (the lock compared), 07:25
+own checks          PASS but ``power_runs`` (frozen 75.6%, listed in
+                    ``signoff/pending``)
+==================  ===================================================================
+
+Figures at ``56bfb8b``:
+
+=========================================  ===============================================
+figure                                     value
+=========================================  ===============================================
+setup slack, func, SS / TT / FF            +2.0 / +103.1 / +119.6 ps
+worst setup path, SS                       ``tap_sum[2]`` to ``k1_sum_5[22]``
+worst at FF                                ``rst_n`` to ``s_axis_ul_tready`` (port to port)
+hold slack, func, SS / TT / FF             +20.5 / +10.2 / +1.6 ps, each at ``scan_in[9]``
+                                           to the SI pin of ``spare_8_0_flop_0``
+shift mode, SS                             setup +5,608 ps, hold as in func
+``clk`` skew, SS / TT / FF                 61.5 / 48.7 / 42.8 ps (own check)
+``clk`` insertion, SS                      241.4 to 302.9 ps, mean 273.2 ps
+``aclk`` skew, SS / TT / FF                40.4 / 30.7 / 26.3 ps; latest sink 284.9 ps
+clock-pin slew, TT                         48.32 ps, worst of 10,755 register clock pins
+``clk`` port skew (sign-off), SS           26.9 ps
+worst ``scan_en`` slew, SS / TT            207.7 / 137.2 ps (limit 320 ps)
+SLVT share                                 1.5% of logic cells, 1.4% of all instances
+flops behind clock gates                   97.6%
+power, full / idle / frozen                40.930 / 3.919 (9.6%) / 30.931 mW (75.6%)
+static drop (sign-off)                     0.65%
+static drop (own check), VDD               0.57% at 1.25 x full load; VSS not read
+                                           before the machine was replaced
+synthesized / placed cells (sign-off)      111,406 / 117,546
+cell area, utilization                     16,157.9 um2, 55.4%
+signal wire                                704,111 um
+DRC and router violations                  0 and 0
+=========================================  ===============================================
+
+These figures were read from that build's sign-off report, logs and own
+check logs. The machine was replaced before ``runs/signoff.csv``, the
+pictures and the integration tables of the build were copied out of the
+clone, so none of them is from this run.
 
 Not run
 -------
 
-- Fill, final database, views, ``signoff run`` and the own checks on this
-  layout, so no sign-off figure of the port-level repairs exists yet.
+- Fill, the final database, ``signoff run`` and the own checks at
+  ``6349b9e``, whose ECO stage stopped; they ran at ``56bfb8b`` (above).
 - The second clone (lane bands at 70%) past its first detailed-route
   iteration.

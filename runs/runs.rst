@@ -94,6 +94,8 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-28  9c4ff62     cts        +26.8      0            +8.0   --        --     --           2026-12-28-port-repair-layout
 12-28  9c4ff62     route      +5.2       0            +6.1   0         0      18,149       2026-12-28-port-repair-layout
 12-28  6349b9e     eco        -0.6       --           +5.0   --        0      --           2026-12-28-port-repair-layout
+12-29  56bfb8b     eco        +2.0       0            +5.0   --        0      18,155       2026-12-28-port-repair-layout
+12-29  56bfb8b     sign-off   +2.0       0            +1.6   0         0      18,155       2026-12-28-port-repair-layout
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -165,4 +167,6 @@ at 70% density, in a clone with ``flow/floorplan.tcl`` patched.
 The rows of ``9c4ff62`` and ``6349b9e`` are the layout of the port-level
 repairs (the synthesis of ``9c4ff62``, the ECO stage of ``6349b9e``); its
 ECO row is the extracted start of the second pass, whose setup repair
-stopped with signal 11, so the stage has no result.
+stopped with signal 11, so the stage has no result. The rows of
+``56bfb8b`` are the same build's ECO stage again, with setup repaired by
+Vt swaps, and its sign-off.
