@@ -4,12 +4,13 @@ Release 1.2 (candidate)
 Release 1.2 of Bearberry-PIMC is the respin of release 1.1 on its outline:
 the same die, core, pins and their order, ports, registers, frame
 schedule, latency and power states. It makes the lane sum exact, puts the
-register file's fields behind a clock gate, holds each lane beside its
-register files during placement, and adds spare-cell islands and decap
-fill. These notes are those of its candidate. The candidate passes
-sign-off and the own checks, but its release run has not been made, and
-its frozen power (75.7%) misses the 1.1 figure (75.1%) that the release
-must keep. Release 1.1 (``a5cd8e3``) stays the signed-off release.
+register file's fields behind a clock gate, mends four port-level defects,
+holds each lane beside its register files during placement, and adds
+spare-cell islands and decap fill. These notes are those of its candidate
+at ``56bfb8b``. The candidate passes sign-off and the own checks, but its
+release run has not been made, and its frozen power (75.6%) misses the
+1.1 figure (75.1%) that the release must keep. Release 1.1 (``a5cd8e3``)
+stays the signed-off release.
 
 Commit
 ------
@@ -17,13 +18,18 @@ Commit
 =========================  ===============================================================
 item                       state
 =========================  ===============================================================
-RTL freeze                 ``becf4ed``: bench 16 of 16 runs, mutants and coverage as
-                           before (one survivor, control mutant 92)
-candidate                  ``5481b66``: ``make signoff SIGNOFF_FLAGS=--record`` in a clone,
-                           from the placement of the working build, which no later input
-                           changed; SIGNOFF PASS, 27 checks; own checks all passed or
-                           pending (``runs/2026-12-28-respin-candidate.rst``)
-``runs/signoff.csv``       the candidate's figures
+RTL                        ``cf591d3``: the port-level repairs on the RTL frozen at
+                           ``becf4ed``; bench runs with a test of each repair, each of
+                           which fails on the RTL before them
+candidate                  ``56bfb8b``: ``make signoff SIGNOFF_FLAGS=--record`` in a clone,
+                           the stages from synthesis to the route kept from the same
+                           clone's build of the same RTL and flow; SIGNOFF PASS, 28
+                           checks, the lock compared; own checks all passed or pending
+                           (``runs/2026-12-28-port-repair-layout.rst``)
+earlier candidate          ``5481b66``, before the port-level repairs
+                           (``runs/2026-12-28-respin-candidate.rst``)
+``runs/signoff.csv``       the earlier candidate's figures: the candidate's record was
+                           lost with the machine that ran it
 release run                not made
 release 1.1                ``a5cd8e3``, rebuilt by ``make signoff`` in a clean checkout
                            of it
@@ -39,6 +45,15 @@ Changes since 1.1
   and ``sum_wrap_negative`` join the corner run, and failed on 1.1 from
   sample 2033 (``runs/2026-12-27-lane-sum-wrap.rst``). ``make
   check-cancel`` puts 76,544 sums through the cancel unit alone.
+- Port-level repairs: each downlink carrier has its own two-entry buffer
+  and registered ``tready``, so a sample moves on its own AXI4-Stream
+  handshake and pair k is sample k of each carrier; every ``NCO_PHASE`` or
+  ``NCO3_PHASE`` write sets a load pending until the next pair, which loads
+  the value written last; ``TAP_I`` and ``TAP_Q`` are held in ``aclk``
+  registers loaded when ``TAP_STATUS`` is set, so ``rst_n`` leaves a
+  finished readback; the detector forms K and the empty-band test from the
+  band captured with a block's last bin
+  (``runs/2026-12-28-port-defect-tests.rst``).
 - Register file (R26): its 759 field bits are clocked through a gate
   opened by a write or by reset. The AXI4-Lite handshake, readback and
   reset-tracking flops stay on the ungated ``aclk``.
@@ -56,6 +71,11 @@ Changes since 1.1
   centred on its registers (``runs/2026-12-27-tree-gate-sizing.rst``);
   registers and gates that the tree builder leaves on a trunk net move to
   the nearest leaf net (``runs/2026-12-27-trunk-gates.rst``).
+- ECO: setup is repaired by Vt swaps of the worst paths' gates (LVT or
+  RVT to SLVT, the gate of largest stage delay on each path under a 2 ps
+  margin), since ``repair_timing -setup`` stopped with signal 11 on this
+  layout; each spare flop clocked ahead of every working register takes a
+  clock buffer.
 - Scan reorder: a chain's exit moves only at a buffer that serves
   ``scan_out`` alone, which fixed netlists that ``equiv`` refused on two
   placements other than the flow's (``runs/2026-12-27-respin-flow.rst``).
@@ -64,37 +84,44 @@ Figures
 -------
 
 Routed and extracted, from the candidate's sign-off run and own checks
-(``runs/2026-12-28-respin-candidate.rst``).
+(``runs/2026-12-28-port-repair-layout.rst``), with the earlier candidate's
+beside them.
 
-=====================================  ==============================================
-figure                                 value
-=====================================  ==============================================
-setup slack, SS / TT / FF              +11.6 / +76.1 / +97.4 ps (TT and FF: the
-                                       ``rst_n`` to ``tready`` port path)
-hold slack, SS / TT / FF               +24.2 / +14.4 / +3.8 ps
-shift mode, SS                         setup +5,603 ps, hold +24.2 ps
-``clk`` skew, SS / TT / FF             77.9 / 63.2 / 55.7 ps
-``clk`` insertion, SS                  226.2 to 304.1 ps
-``aclk`` skew and latest sink, SS      25.7 ps, 278.1 ps
-clock-pin slew, TT                     50.1 ps, worst of 10,705 register clock pins
-worst ``scan_en`` slew, SS / TT        237.5 / 160.8 ps (limit 320 ps)
-SLVT share                             1.3% of logic cells and of all instances
-flops behind clock gates               97.6% (10,451 of 10,705)
-static drop at 1.25 x full load        VDD 0.82% (5.77 mV), VSS 0.77% (5.37 mV)
-router and DRC violations              0 (sign-off's deck on 71 of 352 windows)
-placed cells                           118,415 logic cells (111,260 in 1.1)
-spare cells                            1,152 in 72 islands, each kind within
-                                       22.2 um of every row site
-decap and fill                         73,902 decap cells (12,152.5 um2), 69,862
-                                       fillers
-signal wire                            714,117 um (584,860 in 1.1)
-outline and utilization                219.51 x 156.60 um, 55.3% on the final layout
-throughput and uplink latency          32 cycles per sample, 3 cycles (sign-off's bench)
-idle and frozen power                  9.6% and 75.7% of full load (below)
-memory power                           11.2 mW at full load, the estimate of 1.0
-sign-off                               SIGNOFF PASS, 27 checks passed, lock N/A
-                                       (no lock beside the candidate's clone)
-=====================================  ==============================================
+=====================================  =======================  =======================
+figure                                 candidate ``56bfb8b``    earlier ``5481b66``
+=====================================  =======================  =======================
+setup slack, SS / TT / FF              +2.0 / +103.1 / +119.6   +11.6 / +76.1 / +97.4
+                                       ps                       ps
+worst setup path, SS                   ``tap_sum[2]`` to        ``u_dtd/power_y[2]`` to
+                                       ``k1_sum_5[22]``         ``u_dtd/b3[4]``
+hold slack, SS / TT / FF               +20.5 / +10.2 / +1.6 ps  +24.2 / +14.4 / +3.8 ps
+worst hold path                        ``scan_in[9]`` to the    ``s_axis_dl1_tdata[25]``
+                                       SI pin of                to the input skid
+                                       ``spare_8_0_flop_0``     register (FF)
+shift mode, SS                         setup +5,608 ps, hold    setup +5,603 ps, hold
+                                       as in func               +24.2 ps
+``clk`` skew, SS / TT / FF             61.5 / 48.7 / 42.8 ps    77.9 / 63.2 / 55.7 ps
+``clk`` insertion, SS                  241.4 to 302.9 ps        226.2 to 304.1 ps
+``aclk`` skew and latest sink, SS      40.4 ps, 284.9 ps        25.7 ps, 278.1 ps
+clock-pin slew, TT                     48.3 ps (10,755 pins)    50.1 ps (10,705 pins)
+worst ``scan_en`` slew, SS / TT        207.7 / 137.2 ps         237.5 / 160.8 ps
+SLVT share, logic / all instances      1.5% / 1.4%              1.3% / 1.3%
+flops behind clock gates               97.6%                    97.6%
+static drop at 1.25 x full load        VDD 0.57%; VSS not read  VDD 0.82%, VSS 0.77%
+router and DRC violations              0                        0
+placed cells (sign-off)                117,546                  118,415
+spare cells                            1,152 in 72 islands      1,152 in 72 islands
+decap and fill                         74,142 decap cells       73,902 decap cells
+                                       (12,248.9 um2), 69,739   (12,152.5 um2), 69,862
+                                       fillers                  fillers
+signal wire                            704,111 um               714,117 um
+cell area, utilization                 16,157.9 um2, 55.4%      55.3%
+throughput and uplink latency          32 cycles, 3 cycles      32 cycles, 3 cycles
+idle and frozen power                  9.6% and 75.6%           9.6% and 75.7%
+memory power                           11.2 mW (estimate)       11.2 mW (estimate)
+sign-off                               SIGNOFF PASS, 28         SIGNOFF PASS, 27
+                                       checks, lock compared    checks, lock N/A
+=====================================  =======================  =======================
 
 Power against 1.1
 -----------------
@@ -103,18 +130,19 @@ Standard-cell power at TT with the testbench's activity, on the routed
 netlists with extracted parasitics. The decap cells have no Liberty view,
 so their leakage is outside every figure and ratio.
 
-===========  ====================  ====================  ==========
-run          1.1 (``a5cd8e3``)     1.2 candidate         change
-===========  ====================  ====================  ==========
-full load    40.13 mW              41.19 mW              +1.06 mW
-idle         4.56 mW (11.4%)       3.94 mW (9.6%)        -0.62 mW
-frozen       30.13 mW (75.1%)      31.18 mW (75.7%)      +1.05 mW
-===========  ====================  ====================  ==========
+===========  ====================  ====================  ====================
+run          1.1 (``a5cd8e3``)     earlier ``5481b66``   candidate ``56bfb8b``
+===========  ====================  ====================  ====================
+full load    40.13 mW              41.19 mW              40.93 mW
+idle         4.56 mW (11.4%)       3.94 mW (9.6%)        3.92 mW (9.6%)
+frozen       30.13 mW (75.1%)      31.18 mW (75.7%)      30.93 mW (75.6%)
+===========  ====================  ====================  ====================
 
-By unit (``make power-breakdown``), full load / frozen:
+By unit (``make power-breakdown``), full load / frozen, on the earlier
+candidate (no breakdown of ``56bfb8b`` was run):
 
 =============================  =======================  =======================
-unit                           1.1                      1.2 candidate
+unit                           1.1                      earlier ``5481b66``
 =============================  =======================  =======================
 three lanes                    28.90 / 19.00 mW         30.28 / 20.37 mW
 basis                          2.05 / 2.05 mW           2.12 / 2.12 mW
@@ -125,18 +153,19 @@ clock trunk                    1.56 / 1.56 mW           1.74 / 1.74 mW
 =============================  =======================  =======================
 
 The register file's gate saves 0.93 mW in every run. Full load less
-frozen power is 10.0 mW in both releases, so the frozen ratio follows full
-load, and the logic that runs in both states grew: the lanes' MAC and
-accumulator by 1.2 mW, the detector and basis by 0.4 mW, the clock trunk
-by 0.2 mW. The routed wire grew by 22%, most of it in the lanes'
-multipliers, the detector's dot products and the basis multiplier, which
-the lane bands spread at the core's density.
+frozen power is 10.0 mW in each build, so the frozen ratio follows full
+load, and the logic that runs in both states grew: in the earlier
+candidate the lanes' MAC and accumulator by 1.2 mW, the detector and basis
+by 0.4 mW, the clock trunk by 0.2 mW, with the routed wire up by 22%,
+most of it in the lanes' multipliers, the detector's dot products and the
+basis multiplier, which the lane bands spread at the core's density.
 
 Listed misses
 -------------
 
-- ``frozen_power_pct`` (``signoff/pending``): 75.7% of full load against
-  70%, and against 1.1's 75.1%, which this release was to keep. Attempts
+- ``frozen_power_pct`` (``signoff/pending``): 75.6% of full load against
+  70%, and against 1.1's 75.1%, which this release was to keep (75.7% on
+  the earlier candidate). Attempts
   in this release: removing the mapping script's buffers before placement
   (75.8% at the tree, not taken; ``runs/2026-12-27-synthesis-buffers.rst``)
   and lane bands at 70% density (``runs/2026-12-28-band-density.rst``).
@@ -165,32 +194,38 @@ Known limitations
 Known weaknesses
 ----------------
 
-- ``clk`` skew at SS is 77.9 ps on the final layout, 2.1 ps inside the
-  limit, against 59.4 ps at the tree with the placement estimate. Sink by
-  sink, the change from the tree's estimate to the extracted layout runs
-  from west to east: the detector, stream input and sweep registers arrive
-  up to 16.7 ps later (the latest, ``u_dtd/x_real[1]``, 304.1 ps against
-  287.6 ps), and the normalizer and cancel registers up to 14 ps earlier
-  (the earliest, ``u_filter/u_cancel/reduced_valid``, 226.2 against
-  234.5 ps). The mean moves by -0.7 ps. The gradient is in the trunk: the
-  level-3 buffers in the south-west read up to 7.1 ps later than the
-  estimate and those in the east up to 5.6 ps earlier. Its cause was not
-  traced.
-- Hold at FF is +3.8 ps (``s_axis_dl1_tdata[25]`` to the input skid
-  register), the thinnest margin of the run.
-- The sign-off's RTL comparison rests 168 of 33,242 compare points on
-  20,000 random cycles, not a proof; the first that it names are the basis
-  multiplier's saved carry rows.
+- Setup at SS is +2.0 ps, against +11.6 ps on the earlier candidate and
+  +1.6 ps on 1.1: the ECO's Vt swaps repair to a 2 ps margin only.
+- Hold is +20.5 / +10.2 / +1.6 ps at SS / TT / FF, each on one path,
+  ``scan_in[9]`` to the SI pin of the spare flop ``spare_8_0_flop_0``,
+  against +3.8 ps at FF on the earlier candidate and +7.5 ps on 1.1. The
+  ECO repairs hold only when it is negative, and its hold repair
+  (``repair_timing -hold``) did not run on this layout, so whether it
+  stops with signal 11 as the setup repair did is not known.
+- ``aclk`` skew at SS is 40.4 ps and its latest sink 284.9 ps, against
+  25.7 ps and 278.1 ps on the earlier candidate; its cause was not traced.
+- ``repair_timing -setup`` stops with signal 11 in
+  ``grt::GlobalRouter::addDirtyNet`` on this layout whatever its moves
+  (``runs/2026-12-28-port-repair-layout.rst``), so setup is repaired by
+  Vt swaps only, which cannot size a gate or add a buffer.
+- The ECO's first pass routed clean at its third attempt: the first two
+  stopped on DRT-1231 at the SI pins of ``u_filter/u_sweep/dtd_y[8]`` and
+  ``u_filter/u_sweep/pair[1][53]``.
+- The sign-off's RTL comparison rests part of its compare points on
+  20,000 random cycles, not a proof; on the earlier candidate 168 of
+  33,242, the first that it names the basis multiplier's saved carry rows.
 - The route stage's hold repair has no setup margin (the tree stage's has
   20 ps). In the first 1.2 run the repaired global route lost 26 ps
   between repair and the detailed route, which was not traced.
 - Spare flops take their clock from a unit's root gate only, since
-  ``equiv`` left them undecided on synthesized gates. On the first 1.2
-  tree, 13 of 72 sat alone on a clone of their gate.
+  ``equiv`` left them undecided on synthesized gates. Those that a tree
+  clone clocks ahead of every working register take a clock buffer in the
+  ECO (seven in this build).
 - ``check_floorplan.py``'s scan walk stops at hold buffers on a tree
   database; it is run on placement only.
 - ``model/filter_precision.py`` runs the two wrap cases too, and at 20 by
   23 bits they fail its mean limit. That concerns a filter change that was
   not built.
-- The ECO's first incremental route stopped on DRT-1231 at a ``scan_en``
-  net, and its second attempt routed clean.
+- The model compares the coherence and freeze thresholds in force at a
+  block's last bin, the RTL those in force when it forms the decision in
+  the next sample; no bench case writes between the two.

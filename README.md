@@ -22,36 +22,39 @@ Release 1.1 (`a5cd8e3`) is the signed-off release. Its figures come from
 its release run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone
 of `a5cd8e3` with an empty build folder and an empty `HOME`
 (`runs/2026-12-27-release-run-1.1.rst`), unless a row names another run.
-Release 1.2, the respin on the 1.1 outline, has a candidate at `5481b66`:
-`make signoff SIGNOFF_FLAGS=--record` in a clone of it, from the
-placement of the working build, which no later input changed
-(`runs/2026-12-28-respin-candidate.rst`). Its release run has not been
-made. Release 1.0 (`364fe68`) and its figures are in `doc/release-1.0.rst`.
-Power is standard-cell power at TT with the testbench's activity, on the
-routed netlist with extracted parasitics.
+Release 1.2, the respin on the 1.1 outline, is not released. Its present
+candidate is `56bfb8b`, the respin with the port-level repairs: `make
+signoff SIGNOFF_FLAGS=--record` in a clone, with the stages from
+synthesis to the route kept from the same clone's build of the same RTL
+and flow (`runs/2026-12-28-port-repair-layout.rst`). Its earlier
+candidate, `5481b66`, is the respin before those repairs
+(`runs/2026-12-28-respin-candidate.rst`). No release run of 1.2 has been
+made. Release 1.0 (`364fe68`) and its figures are in
+`doc/release-1.0.rst`. Power is standard-cell power at TT with the
+testbench's activity, on the routed netlist with extracted parasitics.
 
-| target | specification | 1.1 (`a5cd8e3`) | 1.2 candidate (`5481b66`) |
-|---|---|---|---|
-| setup slack, SS 0.63 V 100 C, 5% OCV | not negative | +1.6 ps (+192.3 TT, +260.5 FF) | +11.6 ps (+76.1 TT, +97.4 FF) |
-| hold slack, SS / TT / FF | not negative | +26.0 / +15.9 / +7.5 ps | +24.2 / +14.4 / +3.8 ps |
-| clock skew, every sink, SS | at most 80 ps | `clk` 61.8, `aclk` 37.4 ps | `clk` 77.9, `aclk` 25.7 ps |
-| insertion delay, `clk` / `aclk`, SS | at most 350 / 420 ps | 291.8 / 282.5 ps | 304.1 / 278.1 ps |
-| clock-pin slew at the registers, TT | at most 60 ps | 50.6 ps | 50.1 ps |
-| `scan_en` slew, SS | at most 320 ps | 236.8 ps | 237.5 ps |
-| SLVT share of instances | at most 35% | 1.0% | 1.3% |
-| flops behind clock gates | at least 85% | 90.4% | 97.6% |
-| full-load power | | 40.13 mW | 41.19 mW |
-| idle power / full load | at most 15% | 11.4% (4.56 mW) | 9.6% (3.94 mW) |
-| frozen power / full load | at most 70%; 1.2: at most 1.1's 75.1% | 75.1% (30.13 mW): miss | 75.7% (31.18 mW): miss of both |
-| memory power (estimate, counted) | 1.2 mW a 1R1W file, 0.8 mW a RAM | 11.2 mW | 11.2 mW |
-| static IR drop at 1.25 x full load | at most 3% per rail | VDD 0.71%, VSS 0.54% | VDD 0.82%, VSS 0.77% |
-| throughput | one uplink sample in 32 cycles | 32 cycles | 32 cycles |
-| uplink latency | at most 5 cycles | 3 cycles | 3 cycles |
-| no macro enabled in idle, no tap write frozen | never | held in every bench run | held in every bench run |
-| outline | 1.4:1 at 54%, fixed at RTL freeze | 219.51 x 156.60 um | the same |
-| synthesized cells | about 120,000 (plan) | 111,855 | 112,259 |
-| spare cells, decap | about 1% of instances (1.2) | none | 1,152 in 72 islands; 73,902 decap cells |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 29 checks | SIGNOFF PASS, 27 checks (`--record`, no lock beside the clone); release run not made |
+| target | specification | 1.1 (`a5cd8e3`) | 1.2, earlier candidate (`5481b66`) | 1.2 candidate, port repairs (`56bfb8b`) |
+|---|---|---|---|---|
+| setup slack, SS 0.63 V 100 C, 5% OCV | not negative | +1.6 ps (+192.3 TT, +260.5 FF) | +11.6 ps (+76.1 TT, +97.4 FF) | +2.0 ps (+103.1 TT, +119.6 FF) |
+| hold slack, SS / TT / FF | not negative | +26.0 / +15.9 / +7.5 ps | +24.2 / +14.4 / +3.8 ps | +20.5 / +10.2 / +1.6 ps |
+| clock skew, every sink, SS | at most 80 ps | `clk` 61.8, `aclk` 37.4 ps | `clk` 77.9, `aclk` 25.7 ps | `clk` 61.5, `aclk` 40.4 ps |
+| insertion delay, `clk` / `aclk`, SS | at most 350 / 420 ps | 291.8 / 282.5 ps | 304.1 / 278.1 ps | 302.9 / 284.9 ps |
+| clock-pin slew at the registers, TT | at most 60 ps | 50.6 ps | 50.1 ps | 48.3 ps |
+| `scan_en` slew, SS | at most 320 ps | 236.8 ps | 237.5 ps | 207.7 ps |
+| SLVT share of instances | at most 35% | 1.0% | 1.3% | 1.4% |
+| flops behind clock gates | at least 85% | 90.4% | 97.6% | 97.6% |
+| full-load power | | 40.13 mW | 41.19 mW | 40.93 mW |
+| idle power / full load | at most 15% | 11.4% (4.56 mW) | 9.6% (3.94 mW) | 9.6% (3.92 mW) |
+| frozen power / full load | at most 70%; 1.2: at most 1.1's 75.1% | 75.1% (30.13 mW): miss | 75.7% (31.18 mW): miss of both | 75.6% (30.93 mW): miss of both |
+| memory power (estimate, counted) | 1.2 mW a 1R1W file, 0.8 mW a RAM | 11.2 mW | 11.2 mW | 11.2 mW |
+| static IR drop at 1.25 x full load | at most 3% per rail | VDD 0.71%, VSS 0.54% | VDD 0.82%, VSS 0.77% | VDD 0.57%, VSS not read |
+| throughput | one uplink sample in 32 cycles | 32 cycles | 32 cycles | 32 cycles |
+| uplink latency | at most 5 cycles | 3 cycles | 3 cycles | 3 cycles |
+| no macro enabled in idle, no tap write frozen | never | held in every bench run | held in every bench run | held in every bench run |
+| outline | 1.4:1 at 54%, fixed at RTL freeze | 219.51 x 156.60 um | the same | the same |
+| synthesized cells | about 120,000 (plan) | 111,855 | 112,259 | 111,406 |
+| spare cells, decap | about 1% of instances (1.2) | none | 1,152 in 72 islands; 73,902 decap cells | 1,152 in 72 islands; 74,142 decap cells |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 29 checks | SIGNOFF PASS, 27 checks (`--record`, no lock beside the clone) | SIGNOFF PASS, 28 checks (`--record`, lock compared); release run not made |
 
 The skew, insertion delay, SLVT, gated-flop, power and drop figures come
 from the project's own checks (`scripts/`), the rest from the sign-off
@@ -64,29 +67,39 @@ every figure at each corner, and `runs/runs.rst` lists every run.
 
 ## Status
 
-- Port-level repairs, on the 1.2 candidate's RTL (`cf591d3`): each
-  downlink carrier has its own two-entry buffer and registered `tready`,
-  so a sample moves on its own AXI4-Stream handshake; every `NCO_PHASE`
-  or `NCO3_PHASE` write leaves a load pending for the next pair, which
-  loads the value written last; `TAP_I` and `TAP_Q` are held on `aclk`,
-  so `rst_n` leaves a finished readback; the detector takes K and the
-  empty-band test from the band in force at a block's last bin. The bench
-  has a run for each (16 tests in 12 runs), each of which fails on the
-  RTL of `af45bf6`, and `scripts/four_lanes.py` runs them on a four-lane
-  build, `NCO3_PHASE` included (`runs/2026-12-28-port-defect-tests.rst`);
-  `signoff run --only lock,design,bench,mutants,coverage` passes. The
-  specification, interface description and integration notes follow the
-  repairs. The layout of these RTL changes is a new run of the whole
-  flow, and it is not finished, so no figure in the table below is of
-  this RTL: the run reached the second ECO pass with setup 0.6 ps short on
-  two endpoints (extracted, SS), hold +5.0 ps and `clk` skew 60.3 ps over
-  the working registers before the pass, and there the setup repair
-  stopped with signal 11 in a cell swap, the crash that `flow/eco.tcl`
-  records for 1.1 (`runs/2026-12-28-port-repair-layout.rst`). Frozen
-  power at its tree was 75.6%. The ECO stage now buffers the clock of any
-  spare flop clocked ahead of every working register: in that run such
-  flops set the routed `clk` skew (74.8 ps, against 60.3 ps over the
-  working registers).
+- Port-level repairs, on the 1.2 RTL (`cf591d3`): each downlink carrier
+  has its own two-entry buffer and registered `tready`, so a sample moves
+  on its own AXI4-Stream handshake; every `NCO_PHASE` or `NCO3_PHASE`
+  write leaves a load pending for the next pair, which loads the value
+  written last; `TAP_I` and `TAP_Q` are held on `aclk`, so `rst_n` leaves
+  a finished readback; the detector takes K and the empty-band test from
+  the band in force at a block's last bin. The bench has a run for each
+  (16 tests in 12 runs), each of which fails on the RTL of `af45bf6`, and
+  `scripts/four_lanes.py` runs them on a four-lane build, `NCO3_PHASE`
+  included (`runs/2026-12-28-port-defect-tests.rst`). The specification,
+  interface description and integration notes follow the repairs.
+- Their layout is a new run of the whole flow on the 1.1 outline, and at
+  `56bfb8b` it passes sign-off (SIGNOFF PASS, 28 checks, the lock
+  compared) and the own checks, all passed or pending
+  (`runs/2026-12-28-port-repair-layout.rst`). The ECO stage repairs setup
+  by its own Vt swaps of the worst paths' gates, since `repair_timing
+  -setup` stopped with signal 11 in `grt::GlobalRouter::addDirtyNet` on
+  this layout whatever its moves; it also buffers the clock of any spare
+  flop clocked ahead of every working register. Frozen power is 75.6% of
+  full load, inside the listed 75.7%. That run's `runs/signoff.csv`, the
+  pictures and the integration tables were lost with the machine that ran
+  it, so `runs/signoff.csv`, the pictures and `doc/tables/` are still
+  those of `5481b66`, and the VSS drop was not read.
+- Against the earlier candidate (`5481b66`), the port-repair layout is
+  worse on these figures, each inside its limit: setup at SS +2.0 ps
+  against +11.6 ps (the ECO repairs to a 2 ps margin), hold +20.5 / +10.2
+  / +1.6 ps against +24.2 / +14.4 / +3.8 ps (each on one path, `scan_in[9]`
+  to the SI pin of the spare flop `spare_8_0_flop_0`, which the ECO repairs
+  only when it is negative), `aclk` skew 40.4 ps against 25.7 ps and its
+  latest sink 284.9 ps against 278.1 ps, and SLVT 1.4% against 1.3% of the
+  instances. Against 1.1 the hold figures, the `aclk` skew and insertion
+  and the SLVT share are worse too, and frozen power is 75.6% against
+  75.1%. No repair of these margins was tried.
 - Open from the port-level work: the model compares the coherence and
   freeze thresholds in force at a block's last bin, the RTL those in
   force when it forms the decision in the next sample, so a `COH_THR`,
@@ -101,42 +114,28 @@ every figure at each corner, and `runs/runs.rst` lists every run.
   frozen power) stopped at its budget, before any RTL change: its
   candidates reach a third to a half of what 70% needs
   (`runs/2026-12-27-filter-arithmetic-budget.rst`).
-- Release 1.2, the respin on the 1.1 outline, is not released. Its RTL is
-  frozen at `becf4ed`: the lane sum is exact in 54-bit carry-save rows, and
-  the register file's 759 field bits are behind a clock gate. At `becf4ed`,
-  `signoff run --only lock,design,bench,mutants,coverage` passed: the bench
-  16 of 16 runs, with the two new lane-sum wrap cases in the corner run,
-  and mutants and coverage as before (one survivor, control mutant 92).
-  `make check-cancel` checks the cancel unit alone against the
-  specification's estimate (`runs/2026-12-27-lane-sum-wrap.rst`). Its
-  flow holds each lane in a band beside its register files during global
-  placement, makes spare-cell islands before scan stitching, fills with
-  decap, sizes the clock gates for their load on the built tree, and moves
-  registers and gates off the tree's trunk nets.
-- The 1.2 candidate at `5481b66` passes sign-off and the own checks (all
-  passed or pending), with one clock gate resized by the ECO (1.1: 37).
-  Open before its release run:
-  - Frozen power is 75.7% of full load, against 1.1's 75.1%, which the
-    release must keep. The register file's gate saves 0.93 mW in every
-    state, but the lanes take 1.4 mW more in both states and the detector
-    and basis 0.4 mW more, with the routed wire up from 585 to 714 mm
-    (`runs/2026-12-28-respin-candidate.rst`). Removing the mapping
-    script's buffers did not help (`runs/2026-12-27-synthesis-buffers.rst`);
-    lane bands at 70% density instead of the core's 52% gave 75.2% at the
-    tree and 75.06% routed before the ECO, against 1.1's 75.09%, but start
-    the ECO 38.7 ps short of setup (`runs/2026-12-28-band-density.rst`);
-    their full build has not finished.
-  - `clk` skew at SS is 77.9 ps on the final layout, against 59.4 ps at
-    the tree and the limit of 80 ps. The rise is a west-to-east gradient
-    that is already in the clock trunk, which the tree builder balanced on
-    the placement estimate.
+- Release 1.2, the respin on the 1.1 outline, is not released. Beside the
+  port-level repairs, the lane sum is exact in 54-bit carry-save rows, and
+  the register file's 759 field bits are behind a clock gate
+  (`runs/2026-12-27-lane-sum-wrap.rst`); `make check-cancel` checks the
+  cancel unit alone against the specification's estimate. Its flow holds
+  each lane in a band beside its register files during global placement,
+  makes spare-cell islands before scan stitching, fills with decap, sizes
+  the clock gates for their load on the built tree, and moves registers
+  and gates off the tree's trunk nets. Open before its release run:
+  frozen power at 75.6% against 1.1's 75.1%, which the release must keep
+  (`runs/2026-12-28-respin-candidate.rst` gives the power by unit of the
+  earlier candidate; `runs/2026-12-28-band-density.rst` the lane bands at
+  70% density, whose full build has not finished), and the margins above.
 - Open, each in `signoff/pending`:
-  - `frozen_power_pct`: 75.1% against 70% in 1.1, limited as the budgets
-    show (`runs/2026-12-26-power-budget.rst`,
+  - `frozen_power_pct`: 75.1% against 70% in 1.1, 75.6% on the 1.2
+    candidate, limited as the budgets show
+    (`runs/2026-12-26-power-budget.rst`,
     `runs/2026-12-27-filter-arithmetic-budget.rst`).
   - `workload_converges`: the model self-check's workload test, whose
     cause is traced to the slow convergence of the correlated lane basis
     at full drive (`runs/2026-12-26-workload-convergence-cause.rst`).
+
 ## Building and signing off
 
 The flow's stages run on 8 threads (`FLOW_THREADS` in the Makefile), since
