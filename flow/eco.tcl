@@ -79,11 +79,27 @@ if {$step eq "repair"} {
     # the margin and swaps its gate of largest stage delay that is LVT or
     # RVT to SLVT. Registers, clock gates, latches and the dont_touch spares
     # are left, and so is a gate through which a hold path has less than the
-    # hold margin. The margin is small, since the swaps leave every net's
-    # extracted parasitics in place: on earlier layouts the ECO stage's
-    # setup figure was sign-off's to the tenth of a ps.
+    # hold margin. The swaps leave every net's extracted parasitics in
+    # place, and on earlier layouts the ECO stage's setup figure was
+    # sign-off's to the tenth of a ps. The setup margin is 12 ps: with 2 ps
+    # the port-repair layout ended at +2.0 ps after 3 swaps, against
+    # +11.6 ps on the layout before it, and on that layout's first-pass
+    # database 23 swaps reached +12.5 ps with 1.4% of the instances SLVT
+    # either way.
+    # After replace_cell, sta::worst_slack -max read -418.1 ps on that
+    # database while report_checks and find_timing_paths found +12.5 ps at
+    # SS and +119.6 ps at FF, so the slack after the swaps is read from the
+    # paths.
+    set setup_margin_ps 12.0
+    proc worst_setup_from_paths {} {
+        set worst inf
+        foreach end [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+            set worst [expr {min($worst, [get_property $end slack])}]
+        }
+        return $worst
+    }
     proc swap_vt_for_setup {pass} {
-        set setup_margin_ps 2.0
+        set setup_margin_ps $::setup_margin_ps
         set hold_margin_ps 10.0
         set db [ord::get_db]
         set block [ord::get_db_block]
@@ -157,8 +173,8 @@ if {$step eq "repair"} {
                 break
             }
         }
-        puts [format "eco pass %d: %d gates swapped to SLVT, worst setup slack %.1f ps" $pass \
-            [array size ::vt_swapped] [sta::worst_slack -max]]
+        puts [format "eco pass %d: %d gates swapped to SLVT, worst setup slack %.1f ps (paths)" $pass \
+            [array size ::vt_swapped] [worst_setup_from_paths]]
     }
     read_db $::env(ECO_DB)
     source $flow/corners.tcl
@@ -275,7 +291,7 @@ if {$step eq "repair"} {
         hold violations [sta::endpoint_violation_count min], slew violations $slews,\
         capacitance violations $caps, clock gates over the slew bound [llength $slow_gates],\
         spare flops clocked early [llength $early_spares]"
-    if {$pass > $passes || ([sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
+    if {$pass > $passes || ([sta::worst_slack -max] >= $setup_margin_ps && [sta::worst_slack -min] >= 0
         && $slews == 0 && $caps == 0 && ![llength $slow_gates] && ![llength $early_spares])} {
         exit
     }
@@ -303,12 +319,14 @@ if {$step eq "repair"} {
     # No incremental global route is kept open here: resizing a cell under
     # one stopped repair with GRT-0703 on this layout. The route session
     # routes globally instead.
-    # Each repair runs only on its own violation. With setup met, a setup
+    # Each repair but the setup swaps, which work to their margin, runs only
+    # on its own violation. With setup met, a setup
     # repair to its margin crashed in a cell swap (signal 11 in
     # grt::GlobalRouter::addDirtyNet) on the 1.1 layout, once with nothing
     # violated and once with one hold violation.
     set setup_violated [expr {[sta::worst_slack -max] < 0}]
     set hold_violated [expr {[sta::worst_slack -min] < 0}]
+    set setup_short [expr {[sta::worst_slack -max] < $setup_margin_ps}]
     if {$slews || $caps || $setup_violated} {
         # The session starts with every cell allowed, and repair_design took the
         # HB1xp67 delay cells as wire buffers on the worst paths of an earlier
@@ -327,7 +345,7 @@ if {$step eq "repair"} {
     # session swapped a gate cleanly. A gate's L, R and SL layouts differ
     # only in the Vt implant, so a swap keeps its pins, wires and extracted
     # parasitics, and a swapped gate needs no new route.
-    if {$setup_violated} {
+    if {$setup_short} {
         swap_vt_for_setup $pass
     }
     if {$hold_violated} {
