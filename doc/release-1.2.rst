@@ -22,14 +22,17 @@ RTL                        ``cf591d3``: the port-level repairs on the RTL frozen
                            ``becf4ed``; bench runs with a test of each repair, each of
                            which fails on the RTL before them
 candidate                  ``56bfb8b``: ``make signoff SIGNOFF_FLAGS=--record`` in a clone,
-                           the stages from synthesis to the route kept from the same
-                           clone's build of the same RTL and flow; SIGNOFF PASS, 28
-                           checks, the lock compared; own checks all passed or pending
+                           first with synthesis to the route kept from a build of the
+                           same RTL and flow (SIGNOFF PASS, 28 checks, the lock
+                           compared), then from an empty build folder (the same
+                           figures; SIGNOFF PASS, 27 checks, the lock passed apart);
+                           own checks all passed or pending
                            (``runs/2026-12-28-port-repair-layout.rst``)
 earlier candidate          ``5481b66``, before the port-level repairs
                            (``runs/2026-12-28-respin-candidate.rst``)
-``runs/signoff.csv``       the earlier candidate's figures: the candidate's record was
-                           lost with the machine that ran it
+``runs/signoff.csv``       the candidate's figures, from its rebuild in a clone of
+                           ``56bfb8b`` with an empty build folder, which repeated the
+                           first build's figures
 release run                not made
 release 1.1                ``a5cd8e3``, rebuilt by ``make signoff`` in a clean checkout
                            of it
@@ -107,7 +110,7 @@ clock-pin slew, TT                     48.3 ps (10,755 pins)    50.1 ps (10,705 
 worst ``scan_en`` slew, SS / TT        207.7 / 137.2 ps         237.5 / 160.8 ps
 SLVT share, logic / all instances      1.5% / 1.4%              1.3% / 1.3%
 flops behind clock gates               97.6%                    97.6%
-static drop at 1.25 x full load        VDD 0.57%; VSS not read  VDD 0.82%, VSS 0.77%
+static drop at 1.25 x full load        VDD 0.71%, VSS 0.82%     VDD 0.82%, VSS 0.77%
 router and DRC violations              0                        0
 placed cells (sign-off)                117,546                  118,415
 spare cells                            1,152 in 72 islands      1,152 in 72 islands
@@ -121,6 +124,7 @@ idle and frozen power                  9.6% and 75.6%           9.6% and 75.7%
 memory power                           11.2 mW (estimate)       11.2 mW (estimate)
 sign-off                               SIGNOFF PASS, 28         SIGNOFF PASS, 27
                                        checks, lock compared    checks, lock N/A
+                                       (first build)
 =====================================  =======================  =======================
 
 Power against 1.1
@@ -204,6 +208,9 @@ Known weaknesses
   stops with signal 11 as the setup repair did is not known.
 - ``aclk`` skew at SS is 40.4 ps and its latest sink 284.9 ps, against
   25.7 ps and 278.1 ps on the earlier candidate; its cause was not traced.
+- The static VSS drop is 0.82% (5.74 mV at the detector's memory gate
+  clone ``u_dtd/u_clock_gate.u_icg_macro2``), against 0.77% on the earlier
+  candidate; VDD is 0.71% against 0.82%.
 - ``repair_timing -setup`` stops with signal 11 in
   ``grt::GlobalRouter::addDirtyNet`` on this layout whatever its moves
   (``runs/2026-12-28-port-repair-layout.rst``), so setup is repaired by

@@ -173,19 +173,55 @@ worst ``scan_en`` slew, SS / TT            207.7 / 137.2 ps (limit 320 ps)
 SLVT share                                 1.5% of logic cells, 1.4% of all instances
 flops behind clock gates                   97.6%
 power, full / idle / frozen                40.930 / 3.919 (9.6%) / 30.931 mW (75.6%)
-static drop (sign-off)                     0.65%
-static drop (own check), VDD               0.57% at 1.25 x full load; VSS not read
-                                           before the machine was replaced
+static drop (sign-off)                     VSS 0.65% (4.56 mV), VDD 0.60% (4.17 mV)
+static drop (own check), 1.25 x full load  VDD 0.71% (4.97 mV) at the lane 0 tap file
+                                           ``u_filter/g_lane[0].u_lane/u_taps.u_ram``,
+                                           VSS 0.82% (5.74 mV) at the detector's memory
+                                           gate clone ``u_dtd/u_clock_gate.u_icg_macro2``
 synthesized / placed cells (sign-off)      111,406 / 117,546
 cell area, utilization                     16,157.9 um2, 55.4%
 signal wire                                704,111 um
 DRC and router violations                  0 and 0
 =========================================  ===============================================
 
-These figures were read from that build's sign-off report, logs and own
-check logs. The machine was replaced before ``runs/signoff.csv``, the
-pictures and the integration tables of the build were copied out of the
-clone, so none of them is from this run.
+The figures of the first sign-off were read from that build's report and
+logs; the machine was replaced before ``runs/signoff.csv``, the pictures
+and the integration tables were copied out of the clone, and before the
+drop check's log was read (an earlier reading of 0.57% for VDD in this
+record was wrong). The rebuild below gives every figure again, the drop
+ones included.
+
+Rebuild from an empty build folder
+----------------------------------
+
+On the new machine, a clone of ``56bfb8b`` with an empty build folder
+and an empty ``HOME`` ran ``make signoff SIGNOFF_FLAGS=--record`` from
+15:07 to 19:28 on 29 Dec (8 flow threads). Each stage repeated the first
+build line for line where both logged it: tree setup +26.8 ps, hold
++8.0 ps, ``clk`` skew 67.5 ps at SS; the detailed route with no
+violation; ECO pass 1 with setup +0.2 ps, 12 slews, seven spare flops
+buffered, ``u_filter/u_cancel/_5967_`` resized, two routes stopped on
+DRT-1231 at the same two SI pins and the third clean; ECO pass 2 with the
+same three swaps and the same clock gate step; the same fill. Sign-off
+gave every figure in the table above. Its ``lock`` check was N/A, since
+no lock lay beside the clone; ``signoff run --only lock`` with the lock
+beside it then passed (2 of 2 items). ``runs/signoff.csv``, the pictures
+(``runs/pictures.rst``) and the integration tables come from this build.
+
+=====================  ===========================================================
+stage                  wall time
+=====================  ===========================================================
+synthesis              15:07 to 15:12
+floorplan, grid        to 15:14
+placement              15:14 to 16:11
+tree                   to 16:18
+route                  to 17:13
+ECO                    17:13 to 18:34, 2 passes (pass 1 with three route attempts)
+fill, GDS, views       to 18:40
+sign-off               to 19:09 (SIGNOFF PASS, 27 passed; N/A: lock, frozen, antenna,
+                       rebuilt, levels, faults, record)
+own checks             to 19:27; all passed or pending (``power_runs``: frozen 75.6%)
+=====================  ===========================================================
 
 Not run
 -------

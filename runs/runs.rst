@@ -169,4 +169,5 @@ repairs (the synthesis of ``9c4ff62``, the ECO stage of ``6349b9e``); its
 ECO row is the extracted start of the second pass, whose setup repair
 stopped with signal 11, so the stage has no result. The rows of
 ``56bfb8b`` are the same build's ECO stage again, with setup repaired by
-Vt swaps, and its sign-off.
+Vt swaps, and its sign-off; a rebuild of ``56bfb8b`` from an empty build
+folder repeated them, and ``runs/signoff.csv`` holds its figures.

@@ -3,15 +3,15 @@ pimc,bench_carrier_end_ns,96012.9
 pimc,bench_carrier_start_ns,22716.8
 pimc,bench_cycles_per_sample,32
 pimc,bench_ul_latency_cycles,3
-pimc,cell_area_um2,16251.7
+pimc,cell_area_um2,16157.9
 pimc,core_area_um2,32769.1
 pimc,die_area_um2,34375.3
 pimc,excepted_endpoints,0
 pimc,exceptions,1
-pimc,hold_slack_ns,0.003803
+pimc,hold_slack_ns,0.001554
 pimc,period_ns,0.941176
-pimc,power_mw,51.3176
-pimc,setup_slack_ns,0.011579
-pimc,synth_cells,112259
-pimc,timed_endpoints,44904
-pimc,wire_length_um,714117
+pimc,power_mw,51.0579
+pimc,setup_slack_ns,0.002018
+pimc,synth_cells,111406
+pimc,timed_endpoints,45028
+pimc,wire_length_um,704111
