@@ -7,7 +7,7 @@ rectangle of 219.510 x 156.600 um with signal pins on three edges and its
 supply fed from the chip's bump array on M9.
 
 The tables come from the layout that their first line names, at present
-the release 1.2 candidate at ``56bfb8b``, with the port-level repairs
+the release 1.2 candidate at ``f9eba6f``, with the port-level repairs
 (``runs/2026-12-28-port-repair-layout.rst``), which has not had its
 release run. Figures in the text that no table holds come from the layout of
 release 1.0, built by ``make signoff`` in a clean checkout of commit

@@ -7,7 +7,7 @@ schedule, latency and power states. It makes the lane sum exact, puts the
 register file's fields behind a clock gate, mends four port-level defects,
 holds each lane beside its register files during placement, and adds
 spare-cell islands and decap fill. These notes are those of its candidate
-at ``56bfb8b``. The candidate passes sign-off and the own checks, but its
+at ``f9eba6f``. The candidate passes sign-off and the own checks, but its
 release run has not been made, and its frozen power (75.6%) misses the
 1.1 figure (75.1%) that the release must keep. Release 1.1 (``a5cd8e3``)
 stays the signed-off release.
@@ -21,18 +21,17 @@ item                       state
 RTL                        ``cf591d3``: the port-level repairs on the RTL frozen at
                            ``becf4ed``; bench runs with a test of each repair, each of
                            which fails on the RTL before them
-candidate                  ``56bfb8b``: ``make signoff SIGNOFF_FLAGS=--record`` in a clone,
-                           first with synthesis to the route kept from a build of the
-                           same RTL and flow (SIGNOFF PASS, 28 checks, the lock
-                           compared), then from an empty build folder (the same
-                           figures; SIGNOFF PASS, 27 checks, the lock passed apart);
-                           own checks all passed or pending
+candidate                  ``f9eba6f``: ``make signoff SIGNOFF_FLAGS=--record`` in a clone,
+                           from the route of a build of ``56bfb8b`` from an empty build
+                           folder, whose inputs it does not change; SIGNOFF PASS, 28
+                           checks, the lock compared; own checks all passed or pending
                            (``runs/2026-12-28-port-repair-layout.rst``)
+``56bfb8b``                the same RTL with the ECO's swaps on a violation only:
+                           SIGNOFF PASS at +2.0 ps setup, in a first build and in a
+                           rebuild from an empty build folder with the same figures
 earlier candidate          ``5481b66``, before the port-level repairs
                            (``runs/2026-12-28-respin-candidate.rst``)
-``runs/signoff.csv``       the candidate's figures, from its rebuild in a clone of
-                           ``56bfb8b`` with an empty build folder, which repeated the
-                           first build's figures
+``runs/signoff.csv``       the candidate's figures
 release run                not made
 release 1.1                ``a5cd8e3``, rebuilt by ``make signoff`` in a clean checkout
                            of it
@@ -75,7 +74,7 @@ Changes since 1.1
   registers and gates that the tree builder leaves on a trunk net move to
   the nearest leaf net (``runs/2026-12-27-trunk-gates.rst``).
 - ECO: setup is repaired by Vt swaps of the worst paths' gates (LVT or
-  RVT to SLVT, the gate of largest stage delay on each path under a 2 ps
+  RVT to SLVT, the gate of largest stage delay on each path under a 12 ps
   margin), since ``repair_timing -setup`` stopped with signal 11 on this
   layout; each spare flop clocked ahead of every working register takes a
   clock buffer.
@@ -91,12 +90,12 @@ Routed and extracted, from the candidate's sign-off run and own checks
 beside them.
 
 =====================================  =======================  =======================
-figure                                 candidate ``56bfb8b``    earlier ``5481b66``
+figure                                 candidate ``f9eba6f``    earlier ``5481b66``
 =====================================  =======================  =======================
-setup slack, SS / TT / FF              +2.0 / +103.1 / +119.6   +11.6 / +76.1 / +97.4
+setup slack, SS / TT / FF              +12.5 / +103.1 / +119.6  +11.6 / +76.1 / +97.4
                                        ps                       ps
-worst setup path, SS                   ``tap_sum[2]`` to        ``u_dtd/power_y[2]`` to
-                                       ``k1_sum_5[22]``         ``u_dtd/b3[4]``
+worst setup path, SS                   ``u_dtd/power_x[1]`` to  ``u_dtd/power_y[2]`` to
+                                       ``u_dtd/b3[15]``         ``u_dtd/b3[4]``
 hold slack, SS / TT / FF               +20.5 / +10.2 / +1.6 ps  +24.2 / +14.4 / +3.8 ps
 worst hold path                        ``scan_in[9]`` to the    ``s_axis_dl1_tdata[25]``
                                        SI pin of                to the input skid
@@ -104,7 +103,7 @@ worst hold path                        ``scan_in[9]`` to the    ``s_axis_dl1_tda
 shift mode, SS                         setup +5,608 ps, hold    setup +5,603 ps, hold
                                        as in func               +24.2 ps
 ``clk`` skew, SS / TT / FF             61.5 / 48.7 / 42.8 ps    77.9 / 63.2 / 55.7 ps
-``clk`` insertion, SS                  241.4 to 302.9 ps        226.2 to 304.1 ps
+``clk`` insertion, SS                  241.3 to 302.8 ps        226.2 to 304.1 ps
 ``aclk`` skew and latest sink, SS      40.4 ps, 284.9 ps        25.7 ps, 278.1 ps
 clock-pin slew, TT                     48.3 ps (10,755 pins)    50.1 ps (10,705 pins)
 worst ``scan_en`` slew, SS / TT        207.7 / 137.2 ps         237.5 / 160.8 ps
@@ -117,14 +116,13 @@ spare cells                            1,152 in 72 islands      1,152 in 72 isla
 decap and fill                         74,142 decap cells       73,902 decap cells
                                        (12,248.9 um2), 69,739   (12,152.5 um2), 69,862
                                        fillers                  fillers
-signal wire                            704,111 um               714,117 um
+signal wire                            704,113 um               714,117 um
 cell area, utilization                 16,157.9 um2, 55.4%      55.3%
 throughput and uplink latency          32 cycles, 3 cycles      32 cycles, 3 cycles
 idle and frozen power                  9.6% and 75.6%           9.6% and 75.7%
 memory power                           11.2 mW (estimate)       11.2 mW (estimate)
 sign-off                               SIGNOFF PASS, 28         SIGNOFF PASS, 27
                                        checks, lock compared    checks, lock N/A
-                                       (first build)
 =====================================  =======================  =======================
 
 Power against 1.1
@@ -135,7 +133,7 @@ netlists with extracted parasitics. The decap cells have no Liberty view,
 so their leakage is outside every figure and ratio.
 
 ===========  ====================  ====================  ====================
-run          1.1 (``a5cd8e3``)     earlier ``5481b66``   candidate ``56bfb8b``
+run          1.1 (``a5cd8e3``)     earlier ``5481b66``   candidate ``f9eba6f``
 ===========  ====================  ====================  ====================
 full load    40.13 mW              41.19 mW              40.93 mW
 idle         4.56 mW (11.4%)       3.94 mW (9.6%)        3.92 mW (9.6%)
@@ -143,7 +141,7 @@ frozen       30.13 mW (75.1%)      31.18 mW (75.7%)      30.93 mW (75.6%)
 ===========  ====================  ====================  ====================
 
 By unit (``make power-breakdown``), full load / frozen, on the earlier
-candidate (no breakdown of ``56bfb8b`` was run):
+candidate (no breakdown of ``f9eba6f`` was run):
 
 =============================  =======================  =======================
 unit                           1.1                      earlier ``5481b66``
@@ -198,8 +196,10 @@ Known limitations
 Known weaknesses
 ----------------
 
-- Setup at SS is +2.0 ps, against +11.6 ps on the earlier candidate and
-  +1.6 ps on 1.1: the ECO's Vt swaps repair to a 2 ps margin only.
+- After ``replace_cell``, ``sta::worst_slack -max`` and
+  ``report_worst_slack`` read about -417 ps in the ECO session where the
+  path reports gave the true slack; the ECO reads its swaps' result from
+  the paths, but its log still prints the wrong figure after pass 1.
 - Hold is +20.5 / +10.2 / +1.6 ps at SS / TT / FF, each on one path,
   ``scan_in[9]`` to the SI pin of the spare flop ``spare_8_0_flop_0``,
   against +3.8 ps at FF on the earlier candidate and +7.5 ps on 1.1. The

@@ -223,6 +223,70 @@ sign-off               to 19:09 (SIGNOFF PASS, 27 passed; N/A: lock, frozen, ant
 own checks             to 19:27; all passed or pending (``power_runs``: frozen 75.6%)
 =====================  ===========================================================
 
+ECO to a 12 ps setup margin at f9eba6f
+--------------------------------------
+
+The ECO stage of ``56bfb8b`` swaps only while setup is negative, and so
+ended at +2.0 ps, against +11.6 ps on the earlier candidate at
+``5481b66``. A trial session on the rebuild's first-pass database
+(``eco_1.odb`` and its SPEF, outside the repository) ran the second pass
+with the swaps worked to a 12 ps margin: 23 gates swapped, +12.5 ps at
+SS and +119.6 ps at FF by ``report_checks`` and ``find_timing_paths``,
+hold unchanged in the stage's view (+5.0 ps at FF, +24.0 ps at SS), and
+1,732 SLVT instances of 121,667 (1.4%, as before). In that session
+``sta::worst_slack -max`` and ``report_worst_slack`` read -418.1 ps after
+the swaps, which no path report showed; the stage now reads the slack
+after its swaps from the paths.
+
+``f9eba6f`` makes the margin 12 ps. A clone of it, with an empty ``HOME``
+and the lock beside it, took the rebuild's synthesis to route databases
+(copied, their inputs unchanged) and ran ``make signoff
+SIGNOFF_FLAGS=--record`` from 19:00 to 21:19.
+
+==================  ===================================================================
+stage               result
+==================  ===================================================================
+ECO pass 1          as in ``56bfb8b`` (setup +0.2 ps, 12 slews, seven spare flops
+                    buffered, ``u_filter/u_cancel/_5967_`` resized, two routes stopped on
+                    DRT-1231 at the same SI pins, the third clean), and 20 gates swapped
+                    to SLVT, +12.3 ps by the paths
+ECO pass 2          extracted: setup +11.8 ps, hold +5.0 ps; 3 more gates swapped,
+                    +12.5 ps; the clock gate ``u_regs/u_fields_gate.u_icg_clone26``
+                    stepped from ICGx5 to ICGx6p67DC as before; 4 nets routed again
+ECO pass 3          extracted: setup +12.5 ps, hold +5.0 ps, nothing to repair (20:22)
+fill                74,142 decap cells (12,248.9 um2), 69,740 fillers
+sign-off            SIGNOFF PASS, 28 checks passed, the lock compared (20:59)
+own checks          all passed or pending (``power_runs``: frozen 75.6%)
+==================  ===================================================================
+
+=========================================  ===============================================
+figure                                     value
+=========================================  ===============================================
+setup slack, func, SS / TT / FF            +12.5 / +103.1 / +119.6 ps
+worst setup path, SS                       ``u_dtd/power_x[1]`` to ``u_dtd/b3[15]``
+hold slack, func, SS / TT / FF             +20.5 / +10.2 / +1.6 ps, each at ``scan_in[9]``
+                                           to the SI pin of ``spare_8_0_flop_0``
+shift mode, SS                             setup +5,608 ps, hold as in func
+``clk`` skew, SS / TT / FF                 61.5 / 48.7 / 42.8 ps
+``clk`` insertion, SS                      241.3 to 302.8 ps, mean 273.1 ps
+``aclk`` skew, SS / TT / FF                40.4 / 30.7 / 26.3 ps; latest sink 284.9 ps
+clock-pin slew, TT                         48.32 ps
+worst ``scan_en`` slew, SS / TT            207.7 / 137.2 ps
+SLVT share                                 1.5% of logic cells, 1.4% of all instances
+flops behind clock gates                   97.6% (10,497 of 10,755)
+power, full / idle / frozen                40.931 / 3.920 (9.6%) / 30.932 mW (75.6%)
+static drop (own check), 1.25 x full load  VDD 0.71% (4.97 mV), VSS 0.82% (5.74 mV)
+synthesized / placed cells (sign-off)      111,406 / 117,546
+cell area                                  16,157.9 um2
+signal wire                                704,113 um
+DRC and router violations                  0 and 0
+=========================================  ===============================================
+
+Against ``56bfb8b`` only setup at SS changed (+2.0 to +12.5 ps); power
+moved by 1 to 2 uW. ``runs/signoff.csv``, ``final.png``, the drop maps and
+the integration tables come from this build; the tree and route databases,
+and so the placement and congestion pictures, are the rebuild's.
+
 Not run
 -------
 

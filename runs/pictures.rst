@@ -1,9 +1,10 @@
 Layout pictures
 ===============
 
-Every picture is of the release 1.2 candidate build at ``56bfb8b``, the
-port-repair layout (``2026-12-28-port-repair-layout``, its rebuild from an
-empty build folder): the placement by unit from its
+Every picture is of the release 1.2 candidate build at ``f9eba6f``, the
+port-repair layout (``2026-12-28-port-repair-layout``), whose tree and
+route databases are those of the rebuild of ``56bfb8b`` from an empty
+build folder: the placement by unit from its
 clock-tree database, the congestion map from its routed database, and the
 drop maps and the final layout (``final.png``, shown in the README) from
 its final database. ``make runs-pictures`` and ``make runs-final`` draw

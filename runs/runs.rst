@@ -96,6 +96,8 @@ date   commit      stage      WNS (ps)   TNS (ps)     hold   overflow  DRC    ar
 12-28  6349b9e     eco        -0.6       --           +5.0   --        0      --           2026-12-28-port-repair-layout
 12-29  56bfb8b     eco        +2.0       0            +5.0   --        0      18,155       2026-12-28-port-repair-layout
 12-29  56bfb8b     sign-off   +2.0       0            +1.6   0         0      18,155       2026-12-28-port-repair-layout
+12-29  f9eba6f     eco        +12.5      0            +5.0   --        0      18,155       2026-12-28-port-repair-layout
+12-29  f9eba6f     sign-off   +12.5      0            +1.6   0         0      18,155       2026-12-28-port-repair-layout
 =====  ==========  =========  =========  ===========  =====  ========  =====  ===========  ===================================
 
 GR: overflow of the global route estimate made at placement, not kept. The
@@ -170,4 +172,6 @@ ECO row is the extracted start of the second pass, whose setup repair
 stopped with signal 11, so the stage has no result. The rows of
 ``56bfb8b`` are the same build's ECO stage again, with setup repaired by
 Vt swaps, and its sign-off; a rebuild of ``56bfb8b`` from an empty build
-folder repeated them, and ``runs/signoff.csv`` holds its figures.
+folder repeated them. The rows of ``f9eba6f`` are the ECO stage with the
+swaps worked to a 12 ps setup margin, from the rebuild's route, and its
+sign-off, whose figures ``runs/signoff.csv`` holds.

@@ -8,10 +8,10 @@ pimc,core_area_um2,32769.1
 pimc,die_area_um2,34375.3
 pimc,excepted_endpoints,0
 pimc,exceptions,1
-pimc,hold_slack_ns,0.001554
+pimc,hold_slack_ns,0.00156
 pimc,period_ns,0.941176
-pimc,power_mw,51.0579
-pimc,setup_slack_ns,0.002018
+pimc,power_mw,51.059
+pimc,setup_slack_ns,0.012513
 pimc,synth_cells,111406
 pimc,timed_endpoints,45028
-pimc,wire_length_um,704111
+pimc,wire_length_um,704113

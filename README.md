@@ -13,7 +13,7 @@ with ten SRAM macros.
 ![final layout](runs/final.png)
 
 Routed and filled layout of the release 1.2 candidate with the port-level
-repairs (`56bfb8b`, its rebuild from an empty build folder),
+repairs (`f9eba6f`),
 219.5 x 156.6 um (`runs/pictures.rst`). Red: alignment RAMs; green: lane
 history and tap register files; blue: detector register files.
 
@@ -24,22 +24,22 @@ its release run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone
 of `a5cd8e3` with an empty build folder and an empty `HOME`
 (`runs/2026-12-27-release-run-1.1.rst`), unless a row names another run.
 Release 1.2, the respin on the 1.1 outline, is not released. Its present
-candidate is `56bfb8b`, the respin with the port-level repairs: `make
-signoff SIGNOFF_FLAGS=--record` in a clone of it with an empty build
-folder and an empty `HOME`, which repeated the figures of its first build
-(`runs/2026-12-28-port-repair-layout.rst`). Its earlier
+candidate is `f9eba6f`, the respin with the port-level repairs: `make
+signoff SIGNOFF_FLAGS=--record` in a clone of it with an empty `HOME`,
+from the route of a build of `56bfb8b` from an empty build folder, whose
+inputs it does not change (`runs/2026-12-28-port-repair-layout.rst`). Its earlier
 candidate, `5481b66`, is the respin before those repairs
 (`runs/2026-12-28-respin-candidate.rst`). No release run of 1.2 has been
 made. Release 1.0 (`364fe68`) and its figures are in
 `doc/release-1.0.rst`. Power is standard-cell power at TT with the
 testbench's activity, on the routed netlist with extracted parasitics.
 
-| target | specification | 1.1 (`a5cd8e3`) | 1.2, earlier candidate (`5481b66`) | 1.2 candidate, port repairs (`56bfb8b`) |
+| target | specification | 1.1 (`a5cd8e3`) | 1.2, earlier candidate (`5481b66`) | 1.2 candidate, port repairs (`f9eba6f`) |
 |---|---|---|---|---|
-| setup slack, SS 0.63 V 100 C, 5% OCV | not negative | +1.6 ps (+192.3 TT, +260.5 FF) | +11.6 ps (+76.1 TT, +97.4 FF) | +2.0 ps (+103.1 TT, +119.6 FF) |
+| setup slack, SS 0.63 V 100 C, 5% OCV | not negative | +1.6 ps (+192.3 TT, +260.5 FF) | +11.6 ps (+76.1 TT, +97.4 FF) | +12.5 ps (+103.1 TT, +119.6 FF) |
 | hold slack, SS / TT / FF | not negative | +26.0 / +15.9 / +7.5 ps | +24.2 / +14.4 / +3.8 ps | +20.5 / +10.2 / +1.6 ps |
 | clock skew, every sink, SS | at most 80 ps | `clk` 61.8, `aclk` 37.4 ps | `clk` 77.9, `aclk` 25.7 ps | `clk` 61.5, `aclk` 40.4 ps |
-| insertion delay, `clk` / `aclk`, SS | at most 350 / 420 ps | 291.8 / 282.5 ps | 304.1 / 278.1 ps | 302.9 / 284.9 ps |
+| insertion delay, `clk` / `aclk`, SS | at most 350 / 420 ps | 291.8 / 282.5 ps | 304.1 / 278.1 ps | 302.8 / 284.9 ps |
 | clock-pin slew at the registers, TT | at most 60 ps | 50.6 ps | 50.1 ps | 48.3 ps |
 | `scan_en` slew, SS | at most 320 ps | 236.8 ps | 237.5 ps | 207.7 ps |
 | SLVT share of instances | at most 35% | 1.0% | 1.3% | 1.4% |
@@ -55,7 +55,7 @@ testbench's activity, on the routed netlist with extracted parasitics.
 | outline | 1.4:1 at 54%, fixed at RTL freeze | 219.51 x 156.60 um | the same | the same |
 | synthesized cells | about 120,000 (plan) | 111,855 | 112,259 | 111,406 |
 | spare cells, decap | about 1% of instances (1.2) | none | 1,152 in 72 islands; 73,902 decap cells | 1,152 in 72 islands; 74,142 decap cells |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 29 checks | SIGNOFF PASS, 27 checks (`--record`, no lock beside the clone) | SIGNOFF PASS (`--record`): 28 checks with the lock in the first build, 27 and the lock apart in its rebuild; release run not made |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 29 checks | SIGNOFF PASS, 27 checks (`--record`, no lock beside the clone) | SIGNOFF PASS, 28 checks (`--record`, lock compared); release run not made |
 
 The skew, insertion delay, SLVT, gated-flop, power and drop figures come
 from the project's own checks (`scripts/`), the rest from the sign-off
@@ -79,34 +79,29 @@ every figure at each corner, and `runs/runs.rst` lists every run.
   `scripts/four_lanes.py` runs them on a four-lane build, `NCO3_PHASE`
   included (`runs/2026-12-28-port-defect-tests.rst`). The specification,
   interface description and integration notes follow the repairs.
-- Their layout is a new run of the whole flow on the 1.1 outline, and at
-  `56bfb8b` it passes sign-off (SIGNOFF PASS, 28 checks, the lock
-  compared) and the own checks, all passed or pending
-  (`runs/2026-12-28-port-repair-layout.rst`). The ECO stage repairs setup
-  by its own Vt swaps of the worst paths' gates, since `repair_timing
-  -setup` stopped with signal 11 in `grt::GlobalRouter::addDirtyNet` on
-  this layout whatever its moves; it also buffers the clock of any spare
-  flop clocked ahead of every working register. Frozen power is 75.6% of
-  full load, inside the listed 75.7%. A rebuild of `56bfb8b` from an
-  empty build folder on a new machine repeated every figure, and
-  `runs/signoff.csv`, the pictures and `doc/tables/` come from it; its
-  sign-off passed with the lock apart (`signoff run --only lock`), since
-  no lock lay beside its clone.
+- Their layout is a new run of the whole flow on the 1.1 outline. At
+  `f9eba6f` it passes sign-off (SIGNOFF PASS, 28 checks, the lock
+  compared) and the own checks, all passed or pending, with setup +12.5
+  ps at SS (`runs/2026-12-28-port-repair-layout.rst`). The ECO stage
+  repairs setup by its own Vt swaps of the worst paths' gates, worked to
+  a 12 ps margin, since `repair_timing -setup` stopped with signal 11 in
+  `grt::GlobalRouter::addDirtyNet` on this layout whatever its moves; it
+  also buffers the clock of any spare flop clocked ahead of every working
+  register. Frozen power is 75.6% of full load, inside the listed 75.7%.
+  `56bfb8b`, whose ECO swapped only on a violation, passed sign-off too,
+  at +2.0 ps, in its first build and in a rebuild from an empty build
+  folder on a new machine that repeated every figure.
 - Against the earlier candidate (`5481b66`), the port-repair layout is
-  worse on these figures, each inside its limit: setup at SS +2.0 ps
-  against +11.6 ps (the ECO repairs to a 2 ps margin), hold +20.5 / +10.2
-  / +1.6 ps against +24.2 / +14.4 / +3.8 ps (each on one path, `scan_in[9]`
-  to the SI pin of the spare flop `spare_8_0_flop_0`, which the ECO repairs
-  only when it is negative), `aclk` skew 40.4 ps against 25.7 ps and its
-  latest sink 284.9 ps against 278.1 ps, the VSS drop 0.82% against
-  0.77%, and SLVT 1.4% against 1.3% of the instances. Against 1.1 the hold figures, the `aclk` skew and insertion
-  and the SLVT share are worse too, and frozen power is 75.6% against
-  75.1%. No repair of these margins was tried.
-- From `f9eba6f` the ECO stage's Vt swaps work to a 12 ps setup margin
-  instead of acting on a violation only. On the first-pass database of
-  `56bfb8b` 23 swaps gave +12.5 ps at SS in the stage's own timing, with
-  1.4% of the instances SLVT as before; no layout of that flow has been
-  signed off yet.
+  worse on these figures, each inside its limit: hold +20.5 / +10.2 /
+  +1.6 ps against +24.2 / +14.4 / +3.8 ps (each on one path, `scan_in[9]`
+  to the SI pin of the spare flop `spare_8_0_flop_0`, which the ECO
+  repairs only when it is negative, and which the ECO's own timing puts
+  above +5.0 ps), `aclk` skew 40.4 ps against 25.7 ps and its latest sink
+  284.9 ps against 278.1 ps (set at the tree: 41.5 ps there), the VSS drop
+  0.82% against 0.77%, and SLVT 1.4% against 1.3% of the instances.
+  Against 1.1 the hold figures, the `aclk` skew and insertion and the SLVT
+  share are worse too, and frozen power is 75.6% against 75.1%. Setup
+  (+12.5 ps) is the one margin recovered so far.
 - Open from the port-level work: the model compares the coherence and
   freeze thresholds in force at a block's last bin, the RTL those in
   force when it forms the decision in the next sample, so a `COH_THR`,
@@ -149,7 +144,7 @@ The flow's stages run on 8 threads (`FLOW_THREADS` in the Makefile), since
 the placer, the router and repair give another layout at another count.
 A stage runs again only when the content of its inputs changes. `make
 signoff` from an empty build folder takes about 4.5 hours (4 h 21 min for
-`56bfb8b`).
+`56bfb8b`, 8 flow threads).
 
 | command | what it does |
 |---|---|
