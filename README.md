@@ -96,12 +96,13 @@ every figure at each corner, and `runs/runs.rst` lists every run.
   +1.6 ps against +24.2 / +14.4 / +3.8 ps (each on one path, `scan_in[9]`
   to the SI pin of the spare flop `spare_8_0_flop_0`, which the ECO
   repairs only when it is negative, and which the ECO's own timing puts
-  above +5.0 ps), `aclk` skew 40.4 ps against 25.7 ps and its latest sink
+  at +5.0 ps or more), `aclk` skew 40.4 ps against 25.7 ps and its latest sink
   284.9 ps against 278.1 ps (set at the tree: 41.5 ps there), the VSS drop
   0.82% against 0.77%, and SLVT 1.4% against 1.3% of the instances.
   Against 1.1 the hold figures, the `aclk` skew and insertion and the SLVT
   share are worse too, and frozen power is 75.6% against 75.1%. Setup
-  (+12.5 ps) is the one margin recovered so far.
+  (+12.5 ps) is the one margin recovered so far, so the new layout does
+  not yet keep every figure of the layout before it; these stay open.
 - Open from the port-level work: the model compares the coherence and
   freeze thresholds in force at a block's last bin, the RTL those in
   force when it forms the decision in the next sample, so a `COH_THR`,
